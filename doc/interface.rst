@@ -221,3 +221,40 @@ Lane to decision      track_valid, track          Four per lane per frame at fix
 Decision to tick      frame number, decision      Written once per frame, read by tick at the
                       byte                        launch tick of that frame.
 ====================  ==========================  ================================================
+
+Readout and register boundaries
+-------------------------------
+
+The event builder and the MAC meet at the event FIFO, whose read side is in
+the eth_tx domain (125 MHz from the local oscillator). The FIFO holds events
+as the 64-bit words of the readout format above, header first, and the MAC
+adds the Ethernet, IPv4 and UDP headers and the 32-bit event counter. The MAC
+learns the length of an event from its header word (two words when the empty
+bit is set, 48 otherwise), so it never waits for the trailer.
+
+===============  ===  ======================================================
+Signal           Dir  Meaning (eth_tx domain, seen from the MAC)
+===============  ===  ======================================================
+event_valid      in   event_data holds a word
+event_data[64]   in   readout word, corrected
+event_last       in   the word is the event's trailer
+event_ready      out  the MAC takes the word in this cycle
+===============  ===  ======================================================
+
+Register requests are executed in the ctrl domain, one operation at a time.
+The register master holds a request until it sees ``bus_done`` and issues
+the next one no earlier than the cycle after. The register map decodes the
+address, serves ctrl registers itself and forwards every other access
+through a ``reg_bridge`` to its domain.
+
+==================  ===  ====================================================
+Signal              Dir  Meaning (ctrl domain, seen from the register map)
+==================  ===  ====================================================
+bus_request         in   an operation is pending, held until bus_done
+bus_write           in   the operation is a write
+bus_address[24]     in   word address of the register map
+bus_write_data[32]  in   write data
+bus_done            out  one cycle, the operation has finished
+bus_status[3]       out  status code of the reply, valid with bus_done
+bus_read_data[32]   out  data read (after the write for a write)
+==================  ===  ====================================================

@@ -33,7 +33,7 @@ pack: synth
 pnr: synth
 	for seed in $(SEEDS); do \
 	    $(PYTHON) scripts/stage.py pnr-$$seed --inputs $(BUILD)/synth/trigger_top.json \
-	        constraints/trigger.lpf flow/pnr.sh flow/pnr/tmr_regions.py \
+	        constraints/trigger.lpf flow/pnr.sh flow/pnr/tmr_regions.py scripts/tmr_copies.py \
 	        --outputs $(BUILD)/pnr/seed-$$seed/routed.json -- env SEED=$$seed flow/pnr.sh & \
 	done; wait
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)

@@ -14,7 +14,7 @@ uses a slot only for the frame it asks for.
 
 A bad frame is masked alone and the taps are kept. The link retrains only after
 four bad frames in a row. Slow phase drift is followed by probing the eye edges
-one pair at a time, and a failed probe costs the probed frame.
+one pair at a time, and a failed probe costs one frame.
 
 Ports
 -----
@@ -73,7 +73,7 @@ live              1      every slot has been written since the link's last reset
 taps              4x7    present delay tap of each pair
 retrain_count     8      trainings started other than the one after reset, saturating
 bad_frames        16     bad frames while trained, saturating
-upset             48     one mismatch flag per triplicated register (see Protection)
+upset             49     one mismatch flag per triplicated register (see Protection)
 ================  =====  ============================================================
 
 These are the link's fields of the register map in the interface document
@@ -118,9 +118,10 @@ Training
 
 Training starts after a link reset and after each loss of the link. All four
 delay cells are loaded to tap 0, and the pairs are then trained one at a time,
-pair 0 first. The pair under training is stepped through the 128 taps, one tap
-up at a time. At each tap the receiver waits 16 cycles and then tests the pair
-for 8 frames plus one selection frame.
+pair 0 first. The pair under training is stepped through the even taps 0 to
+126, two taps up at a time. At each of these 64 taps the receiver waits 16
+cycles after the first of the two steps and then tests the pair for 8 frames
+plus one selection frame.
 
 The test looks at all four bit offsets and all 24 positions of the frame at
 once. For offset ``b`` the aligned nibble is the four bits that start ``b`` bits
@@ -140,11 +141,15 @@ The last rule rejects candidates made of data that repeat from frame to frame.
 In the selection frame the pair takes the first passing candidate that also
 matches in that frame, the lowest offset first. A pair with none fails the tap.
 
-The eye of a pair is its longest run of consecutive passing taps, the first one
-if two are equally long. Runs that touch tap 0 or tap 127 count with the taps
-that were seen. For an eye that ends at tap ``e`` and is ``w`` taps wide, the
-centre is ``e - floor(w / 2)`` and the probe margin is
-``floor((w - 1) / 2) - 4``, at least 1.
+The eye of a pair is its longest run of consecutive passing taps tested, the
+first one if two are equally long. It reaches from its first to its last
+passing tap, so a run of ``n`` taps tested is ``2n - 1`` taps wide. Runs that
+touch tap 0 or tap 126 count with the taps that were seen. For an eye that
+ends at tap ``e`` and is ``w`` taps wide, the centre is ``e - floor(w / 2)``
+and the probe margin is ``floor((w - 1) / 2) - 4``, at least 1. Because only
+every second tap is tested, each edge of the eye is known to one tap, which
+is far less than the guard of 4 taps, and the probes correct the centre
+afterwards.
 
 After the sweep the pair walks to its centre, one tap every second cycle. An
 eye narrower than 8 taps starts the training again from pair 0. At the centre
@@ -161,13 +166,13 @@ Finally the receiver checks whole frames. When two frames in a row pass the
 frame checks within 8 frames and the second tag is the first plus one, the
 link is trained. Otherwise training starts again.
 
-A tap takes at most 258 cycles (16 to settle, at most 240 for the test, one to
-record and one to step), so a pair takes at most about 33,500 link cycles and
-a whole training about 134,500 (1.12 ms). That is within the 2 ms that the
-recovery sequence in Operation, Loss of the reference, allows for link
-training, but a training that fails and starts again needs as long once more
-and ends after about 2.2 ms. The smoke bench trains in 116,258 cycles (969 us,
-4,844 frames).
+A tested tap takes at most 258 cycles (16 to settle, at most 240 for the test,
+one to record and one to step), so the sweep of a pair takes at most 16,512
+link cycles. With the walk to the centre and the lock a pair takes at most
+about 17,000 cycles, and a whole training, with the deskew and the final
+check, at most about 68,400 (570 us). A training that fails and starts again
+therefore ends within 1.14 ms, inside the 2 ms that the recovery sequence in
+Operation, Loss of the reference, allows for link training.
 
 Frame checks
 ------------
@@ -306,29 +311,52 @@ from one side of the eyes to the other after pair 3, starting on the left side
 (fewer taps) after a link reset. A probe whose point ``c - m`` or ``c + m``
 (centre ``c``, margin ``m``) lies outside the taps 0 to 127 is skipped.
 
-The probing pair walks from its centre to the inner point, one tap short of
-the probe point. Once it is there and the last frame was good, the receiver
-arms it in word 2 of frame ``n``. The pair then steps out to the probe point so
-that raw nibbles 1 to 22 of frame ``n + 1`` are sampled there, and steps back
-afterwards. Word 23 and the other frames are sampled at the inner point or
-closer to the centre.
+The probing pair walks from its centre to its waiting point, 3 taps inside the
+inner point, which is one tap short of the probe point. A pair whose margin is
+4 taps or less waits at its centre. Once the pair is there and the last frame
+was good, the receiver arms it in word 2 of frame ``n``. Late in frame ``n``
+the pair walks on to the inner point, one tap every second cycle, and steps
+out to the probe point so that raw nibbles 2 to 21 of frame ``n + 1`` are
+sampled there. Then it heads straight back to its centre. Counting from the
+probe point ``p`` inwards, the nibbles are sampled at these taps:
+
+====================================  ====================================
+Raw nibbles                           Tap
+====================================  ====================================
+frame ``n``, 0 to 19                  waiting point, ``p - 4``
+frame ``n``, 20 and 21                ``p - 3``
+frame ``n``, 22 and 23                ``p - 2``
+frame ``n + 1``, 0 and 1 (sync, tag)  ``p - 1``
+frame ``n + 1``, 2 to 21              ``p``
+frame ``n + 1``, 22 and 23            ``p - 1``
+frame ``n + 2``, 0 and 1              ``p - 2``
+frame ``n + 2``, from 2 on            one tap further in every two nibbles
+====================================  ====================================
+
+The eye edge is not sharp. With jitter, a tap near the edge fails some frames
+and passes others, and the tap next to it fails almost as often. The frames
+around the probed one are therefore kept at least two taps inside the probe
+point, and one tap further in than the probed frame's own sync, tag, status
+and CRC words. The delay cell moves one tap every second cycle at most, so
+the frames next to each other can't be kept further apart.
 
 * If frame ``n + 1`` is good, the probe passes.
 * If it is bad, the probe fails. The pair's centre moves one tap away from the
   probed side (it stays within 0 to 127).
-* A bad frame while the pair is walking out or waiting at the inner point
-  also ends the probe as a failed one.
+* A bad frame while the pair walks out or waits, frame ``n`` included, also
+  ends the probe as a failed one. After a bad frame ``n`` the pair heads back
+  at once, while frame ``n + 1`` is still arriving.
 * A probe that has not ended within 8 frames sends the pair back to its
   centre without a change and is tried again with the same pair.
 
 Then the pair walks back to its centre, and the next pair is due. The margin
 stays as trained.
 
-A failed probe costs frame ``n + 1`` only, as long as ``MOVE_LATENCY`` is right
-and the inner point is still inside the eye. If ``MOVE_LATENCY`` is one cycle
-too short, the probe tap also covers the end of the CRC word of frame ``n``,
-so a failed probe then costs two frames. A probe that finds its inner point
-outside the eye costs the frames sampled there, usually one or two.
+A failed probe costs one frame: frame ``n + 1``, or frame ``n`` when the probe
+fails there. It costs two when the eye edge has already moved past the
+taps of a neighbouring frame, which happens when the drift outruns the
+probes. If ``MOVE_LATENCY`` is off by one cycle, one word of frame ``n`` or
+``n + 2`` comes one tap closer to the probe point, but none reaches it.
 
 Each pair and side comes round every eight probes, about 170 frames (34 us),
 and the centre follows by one tap per failed probe. A probe fails only once
@@ -373,13 +401,15 @@ copies take their resets from the three synchronizers. The link's own
 registers hold everything that the shared training and probing logic needs,
 and each pair keeps its parked centre, its margin, its bit offset and its
 position. The ring adds the four slot records and the written marks. That is
-273 triplicated bits per link unit.
+296 triplicated bits per link unit.
 
 A pair that is not the active one always sits at its parked centre, so its
 tap needs no register of its own. The walking tap and the centre of the
 active pair are parked in the pair, or taken from the next pair, only while
 the pair is settled, and a link loss loads every delay cell and clears every
-centre.
+centre. The next pair's centre and the centre that a failed probe moves to
+are worked out one cycle ahead, for timing, and are triplicated as well,
+because they are written into the centre and the tap.
 
 The other registers are datapath and either hold one frame or are rebuilt
 from voted state every cycle, so an upset in them spoils at most one frame, one
@@ -387,16 +417,19 @@ probe or one training attempt:
 
 * the raw nibble history, aligned nibbles, pair delay lines, word register,
   CRC and frame check flags (one frame),
-* the position and timer flags, walker decisions and the probe point (rebuilt
+* the position, timer and probe count flags, walker decisions, the waiting,
+  inner and probe points and the one-hot copy of the active pair (rebuilt
   every cycle, one frame or one probe). A wrong walker decision moves the
   delay cell and the tap register together, so they never disagree.
 * the flag that moves the centre after a failed probe (one tap of one centre,
   which later probes move back),
 * the edge detector of the frame boundary (one local boundary, corrected by
   the next one),
-* the tap test's history and candidate table, the eye comparisons and the
-  skew round (training only, and a wrong lock or skew fails the final frame
-  check),
+* the tap test's history, pattern and candidate table, the lock flag and
+  offset on their way to the pair, the eye comparisons and the skew round
+  (training only, and a wrong lock or skew fails the final frame check). The
+  lock counts only while the test shows its pass, so a stray lock flag can't
+  move a trained pair.
 * the chosen centre and margin, which are written into their registers once
   at the end of a pair's sweep (training only, and a wrong centre is moved by
   the probes one tap per failed probe),
@@ -417,9 +450,10 @@ Bits                Registers
 19 to 23            tap test state, frame count of the test, run length, eye end,
                     eye width
 24 to 26            retrain count, bad-frame count, centre of the active pair
-27 + 4p to 30 + 4p  pair ``p``: parked centre, margin, bit offset, position
-43 to 46            slot records 0 to 3
-47                  written marks
+27                  next pair's centre and followed centre
+28 + 4p to 31 + 4p  pair ``p``: parked centre, margin, bit offset, position
+44 to 47            slot records 0 to 3
+48                  written marks
 ==================  ==============================================================
 
 Assumed figures

@@ -70,9 +70,9 @@ Loss of a link
 
 A link whose frame fails sync, tag or CRC is masked for that frame. The
 receiver keeps its delay taps and word alignment. After four bad frames in a
-row the link retrains by itself. One training takes at most 1.12 ms (0.97 ms
-in the link unit's own bench), so a training that fails once and is repeated
-ends at about 2.2 ms, outside the 2 ms allowed for it. The link stays masked
+row the link retrains by itself. One training takes at most 0.57 ms (0.48 ms
+in the top-level testbench), so a training that fails once and is repeated
+ends within 1.14 ms, inside the 2 ms allowed for it. The link stays masked
 until every one of its four ring slots has been written since the retrain,
 because the 12-bit tag repeats every 4,096 frames and an old slot would
 otherwise pass the tag check. Seeds whose window touches a masked link do not

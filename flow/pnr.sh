@@ -13,8 +13,12 @@ mkdir -p "$OUT"
 
 # TMR_REGIONS=0 leaves the copies unconstrained, for a netlist whose copies
 # synthesis has merged; such a run is recorded as not meeting the region rule.
-PRE_PLACE="--pre-place flow/pnr/tmr_regions.py"
-[ "${TMR_REGIONS:-1}" = 1 ] || PRE_PLACE=""
+PRE_PLACE=""
+if [ "${TMR_REGIONS:-1}" = 1 ]; then
+    python3 scripts/tmr_copies.py "$NETLIST" --out "$OUT/copies.json"
+    export TMR_COPIES="$OUT/copies.json"
+    PRE_PLACE="--pre-place flow/pnr/tmr_regions.py"
+fi
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --seed "$SEED" \
     --json "$NETLIST" --lpf constraints/trigger.lpf \

@@ -19,6 +19,14 @@ for source in $SOURCES; do
     [ -f "$source" ] || { echo "synth: missing source $source" >&2; exit 1; }
 done
 
+# A slice's flip-flops share one clock enable and one set/reset, and a PLC
+# tile has only two set/reset lines, so a sync reset or enable shared by few
+# flip-flops wastes slices and leaves cells the placer cannot legalise at this
+# density. Such controls are unmapped into the D logic before the flip-flops
+# are mapped. The cell list is the one synth_ecp5 legalises to.
+FF_CELLS='-cell $_DFF_?_ 01 -cell $_DFF_?P?_ r -cell $_SDFF_?P?_ r -cell $_DFFE_??_ 01 -cell $_DFFE_?P??_ r -cell $_SDFFE_?P??_ r -cell $_DLATCH_?_ x'
+MIN_CONTROL=${MIN_CONTROL:-8}
+
 # Simulation assertions become formal cells in yosys and are removed before
 # mapping, so they cost no logic. read_slang flattens the design, so the copies
 # of a triplicated register or synchronizer would be merged by opt_merge; the
@@ -31,7 +39,9 @@ yosys -q -l "$OUT/synth.log" -p "
     chformal -remove
     $KEEP_TMR
     tee -q -o $OUT/kept.txt select -count a:keep t:\$*dff* %i
-    synth_ecp5 -nowidelut -top $TOP
+    synth_ecp5 -nowidelut -top $TOP -run :map_ffs
+    dfflegalize $FF_CELLS -mince $MIN_CONTROL -minsrst $MIN_CONTROL
+    synth_ecp5 -nowidelut -top $TOP -run map_ffs:
     tee -q -o $OUT/utilization.txt stat
     write_json $OUT/$TOP.json
 "

@@ -3,14 +3,15 @@
 #
 # The regions are interleaved column stripes, each STRIPE columns wide with one
 # empty column between neighbours, so the copies of any one register are never
-# more than a few tiles apart while no two copies share a column. Copy cells
-# are found by the copy_a, copy_b and copy_c instance names of tmr_reg.
+# more than a few tiles apart while no two copies share a column. The copy
+# flip-flops are listed in TMR_COPIES by scripts/tmr_copies.py, which also
+# checks that every register has all three. Only flip-flops are constrained,
+# because synthesis merges the three voters of a bit into one majority.
+import json
 import os
-import re
 
 STRIPE = int(os.environ.get("TMR_STRIPE", "4"))
 PERIOD = 3 * (STRIPE + 1)
-COPY = re.compile(r"(?:^|\.)copy_([abc])\.")
 LOGIC_BELS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
@@ -19,6 +20,9 @@ def stripe_of(x):
     index, within = divmod(offset, STRIPE + 1)
     return None if within == STRIPE else "abc"[index]
 
+
+with open(os.environ["TMR_COPIES"]) as handle:
+    copies = json.load(handle)
 
 first = {}
 for bel in ctx.getBels():
@@ -39,14 +43,15 @@ if len(first) != 3:
 
 counts = {"a": 0, "b": 0, "c": 0}
 for name, cell in ctx.cells:
-    match = COPY.search(name)
-    if match is None:
+    if name not in copies:
         continue
-    ctx.constrainCellToRegion(name, "tmr_" + match.group(1))
-    if cell.type == "TRELLIS_FF":
-        counts[match.group(1)] += 1
+    if cell.type != "TRELLIS_FF":
+        raise RuntimeError("tmr_regions: copy %s is a %s after packing" % (name, cell.type))
+    ctx.constrainCellToRegion(name, "tmr_" + copies[name])
+    counts[copies[name]] += 1
 
 print("tmr_regions: stripe %d, copy flip-flops a=%d b=%d c=%d"
       % (STRIPE, counts["a"], counts["b"], counts["c"]))
-if min(counts.values()) == 0 or len(set(counts.values())) != 1:
-    raise RuntimeError("tmr_regions: copies are missing or unequal: %s" % counts)
+if sum(counts.values()) != len(copies):
+    raise RuntimeError("tmr_regions: %d listed copies are not in the design"
+                       % (len(copies) - sum(counts.values())))

@@ -21,7 +21,6 @@ module link_pair
 
   output logic [3:0]       nibble,
   output logic [4:0]       position,
-  output logic [4:0]       position_next,
   output logic [6:0]       centre,
   output logic [5:0]       margin,
   output logic [PAIR_UPSETS-1:0] upset
@@ -41,9 +40,11 @@ module link_pair
   end
 
   // position in the frame
+  logic [4:0] position_next;
+
   always_comb begin
     position_next = position == 5'(FRAME_WORDS - 1) ? 5'd0 : position + 5'd1;
-    if (selected && lock) position_next = 5'(WORD_FIRST);
+    if (selected && lock) position_next = 5'(WORD_FIRST + 1);
     if (selected && hunt) position_next = '0;
   end
 

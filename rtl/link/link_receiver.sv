@@ -31,6 +31,7 @@ module link_receiver
   output logic                  ring_write,
   output logic [1:0]            ring_slot,
   output logic [4:0]            ring_index,
+  output logic                  ring_open,
   output logic [15:0]           ring_data,
   output logic                  ring_close,
   output logic [11:0]           ring_tag,
@@ -69,18 +70,23 @@ module link_receiver
     TEST_FAIL
   } test_state_t;
 
-  typedef enum logic [3:0] {
-    PROBE_IDLE,
-    PROBE_START,
-    PROBE_OUT,
-    PROBE_WAIT,
-    PROBE_ARMED,
-    PROBE_HOLD,
-    PROBE_EVAL,
-    PROBE_RETURN,
-    PROBE_NEXT
-  } probe_state_t;
+  // probe states, one bit each
+  localparam int PROBE_IDLE     = 0;
+  localparam int PROBE_START    = 1;
+  localparam int PROBE_OUT      = 2;
+  localparam int PROBE_WAIT     = 3;
+  localparam int PROBE_ARMED    = 4;
+  localparam int PROBE_APPROACH = 5;
+  localparam int PROBE_HOLD     = 6;
+  localparam int PROBE_EVAL     = 7;
+  localparam int PROBE_FOLLOW   = 8;
+  localparam int PROBE_GUARD    = 9;
+  localparam int PROBE_RETURN   = 10;
+  localparam int PROBE_NEXT     = 11;
+  localparam int PROBE_STATES   = 12;
 
+  // The sweep tests every second tap, 0 to 126.
+  localparam int LAST_SWEEP_TAP = MAX_TAP - 1;
   localparam int START_CYCLES   = 4;
   localparam int DESKEW_CYCLES  = 32;
   localparam int TEST_CYCLES    = (HUNT_FRAMES + 2) * FRAME_WORDS;
@@ -90,11 +96,16 @@ module link_receiver
   localparam int PROBE_WIDTH    = $clog2(PROBE_INTERVAL > 8 ? PROBE_INTERVAL : 8);
 
   // The probe step is decided at this position of the frame before the
-  // probed one, and the tap stays out for raw nibbles 1 to 22 of the probed
-  // frame, which leaves the CRC word and every other frame at the centre.
-  localparam int HOLD_POSITION = (2 * FRAME_WORDS - 3 - MOVE_LATENCY) % FRAME_WORDS;
-  localparam int HOLD_NIBBLES  = 22;
-  localparam int HOLD_WIDTH    = $clog2(HOLD_NIBBLES);
+  // probed one, and the tap stays out for raw nibbles 2 to 21 of the probed
+  // frame. The pair waits APPROACH_STEPS taps inside its inner point and
+  // walks there in the last nibbles of the frame before, so that frame and
+  // the one after never see a tap closer than two taps to the probe point.
+  localparam int HOLD_FIRST        = 2;
+  localparam int HOLD_POSITION     = (2 * FRAME_WORDS - 4 - MOVE_LATENCY + HOLD_FIRST) % FRAME_WORDS;
+  localparam int HOLD_NIBBLES      = 20;
+  localparam int HOLD_LAST         = (HOLD_POSITION + HOLD_NIBBLES - 1) % FRAME_WORDS;
+  localparam int APPROACH_STEPS    = 3;
+  localparam int APPROACH_POSITION = (HOLD_POSITION - 2 * APPROACH_STEPS - 2 + FRAME_WORDS) % FRAME_WORDS;
 
   if (MAX_SKEW > 3 || MAX_SKEW < 1) begin : g_skew_check
     $error("link_receiver: MAX_SKEW must be 1 to 3");
@@ -104,6 +115,11 @@ module link_receiver
   end
   if (PROBE_INTERVAL < 2) begin : g_probe_check
     $error("link_receiver: PROBE_INTERVAL must be at least 2");
+  end
+  // The pair is armed in word 2, up to MAX_SKEW + 2 positions later on the
+  // pair's own count, and must be armed before its approach starts.
+  if (APPROACH_POSITION <= WORD_FIRST + MAX_SKEW + 2 || APPROACH_POSITION >= HOLD_POSITION) begin : g_approach_check
+    $error("link_receiver: MOVE_LATENCY leaves no room for the probe approach");
   end
 
   // voted state
@@ -119,7 +135,7 @@ module link_receiver
   logic                    timing_valid;
   logic [1:0]              slot;
   logic                    frame_active;
-  probe_state_t            probe_state;
+  logic [PROBE_STATES-1:0] probe_state;
   logic [PROBE_WIDTH-1:0]  probe_timer;
   logic                    probe_side;
   logic [6:0]              tap;
@@ -143,7 +159,7 @@ module link_receiver
   logic                    timing_valid_next;
   logic [1:0]              slot_next;
   logic                    frame_active_next;
-  probe_state_t            probe_state_next;
+  logic [PROBE_STATES-1:0] probe_state_next;
   logic [PROBE_WIDTH-1:0]  probe_timer_next;
   logic                    probe_side_next;
   logic                    tap_write;
@@ -163,18 +179,20 @@ module link_receiver
   // pairs
   logic [3:0][3:0] nibbles;
   logic [3:0][4:0] positions;
-  logic [3:0][4:0] positions_next;
   logic [3:0][6:0] centres;
   logic [3:0][5:0] margins;
   logic            load;
   logic            hunt;
   logic            hunt_hit;
   logic [1:0]      hunt_offset;
+  logic            lock;
+  logic [1:0]      lock_offset;
   logic            choose_done;
   logic [6:0]      chosen_centre;
   logic [5:0]      chosen_margin;
   logic            park;
   logic [6:0]      centre;
+  logic            deskew_pass;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     link_pair pair (
@@ -184,15 +202,14 @@ module link_receiver
       .selected      (active == 2'(p)),
       .load,
       .hunt,
-      .lock          (hunt_hit),
-      .lock_offset   (hunt_offset),
+      .lock,
+      .lock_offset,
       .park,
       .park_centre   (centre),
       .choose        (choose_done),
       .chosen_margin,
       .nibble        (nibbles[p]),
       .position      (positions[p]),
-      .position_next (positions_next[p]),
       .centre        (centres[p]),
       .margin        (margins[p]),
       .upset         (upset[LINK_UPSETS + PAIR_UPSETS * p +: PAIR_UPSETS])
@@ -205,17 +222,24 @@ module link_receiver
   // cells until the pair has been trained.
   logic [5:0] margin_active;
   logic [4:0] position_active;
-  logic [4:0] position_next_active;
   logic [6:0] centre_following;
 
   always_comb
     for (int p = 0; p < PAIRS; p++) taps[p] = active == 2'(p) ? tap : centres[p];
 
+  // The tap test reads its table at the active pair's position through a
+  // one-hot copy of the pair number, one cycle old, which keeps the vote off
+  // that path. The pair number never changes during a test.
+  logic [3:0] active_select;
+
+  always_ff @(posedge clk)
+    active_select <= 4'b0001 << active;
+
   always_comb begin
-    margin_active        = margins[active];
-    position_active      = positions[active];
-    position_next_active = positions_next[active];
-    centre_following     = centres[active + 2'd1];
+    margin_active   = margins[active];
+    position_active = '0;
+    for (int p = 0; p < PAIRS; p++)
+      if (active_select[p]) position_active = position_active | positions[p];
   end
 
   // pair skew
@@ -258,7 +282,7 @@ module link_receiver
                  : difference > 6'sd11 ? difference - 6'sd24 : difference;
 
     spread = relative - latest;
-    ok     = (skew_pair == 2'd0 || skew_ok_seen) && spread <= $signed(6'(MAX_SKEW));
+    ok     = (skew_pair == 2'd0 || skew_ok_seen) && (spread[5] || spread[4:0] <= 5'(MAX_SKEW));
     if (!skew_second) begin
       if (skew_pair == 2'd0 || relative < latest_seen) latest_seen <= relative;
       if (skew_pair == 2'd3) latest <= relative < latest_seen ? relative : latest_seen;
@@ -288,37 +312,74 @@ module link_receiver
       word[4*p +: 4] <= skew[p] == 2'd0 ? nibbles[p] : skew_line[p][skew[p] - 2'd1];
     end
 
-  // position flags, set one cycle ahead from the next position
+  // position flags of the next cycle
+  // They come from the present position rather than the next one, which
+  // keeps the increment off their paths. Deskew is the only jump of the word
+  // position, and hunt and lock are the only jumps of a pair's position.
+  localparam int APPROACH_BEFORE = (APPROACH_POSITION + FRAME_WORDS - 1) % FRAME_WORDS;
+  localparam int HOLD_BEFORE     = (HOLD_POSITION + FRAME_WORDS - 1) % FRAME_WORDS;
+  localparam int LAST_BEFORE     = (HOLD_LAST + FRAME_WORDS - 1) % FRAME_WORDS;
+
   logic at_sync;
   logic at_header;
   logic at_first;
   logic at_segment;
   logic at_status;
   logic at_crc;
-  logic at_hold;
-  logic at_frame_end;
+  logic       at_approach;
+  logic       at_hold;
+  logic       at_hold_last;
+  logic       at_frame_end;
+  logic [3:0] ends_next;
+  logic [3:0] approaches_next;
+  logic [3:0] holds_next;
+  logic [3:0] hold_lasts_next;
+
+  function automatic logic word_next_is(logic jump, logic [4:0] jump_position, logic [4:0] position, int index);
+    return jump ? jump_position == 5'(index) : position == 5'((index + FRAME_WORDS - 1) % FRAME_WORDS);
+  endfunction
+
+  always_comb
+    for (int p = 0; p < PAIRS; p++) begin
+      ends_next[p]       = positions[p] == 5'(FRAME_WORDS - 2);
+      approaches_next[p] = positions[p] == 5'(APPROACH_BEFORE);
+      holds_next[p]      = positions[p] == 5'(HOLD_BEFORE);
+      hold_lasts_next[p] = positions[p] == 5'(LAST_BEFORE);
+    end
 
   always_ff @(posedge clk) begin
-    at_sync      <= word_position_next == 5'(WORD_SYNC);
-    at_header    <= word_position_next == 5'(WORD_HEADER);
-    at_first     <= word_position_next == 5'(WORD_FIRST);
-    at_segment   <= word_position_next >= 5'(WORD_FIRST) && word_position_next <= 5'(WORD_LAST);
-    at_status    <= word_position_next == 5'(WORD_STATUS);
-    at_crc       <= word_position_next == 5'(WORD_CRC);
-    at_hold      <= position_next_active == 5'(HOLD_POSITION);
-    at_frame_end <= position_next_active == 5'(FRAME_WORDS - 1);
+    at_sync      <= word_next_is(deskew_pass, deskew_position, word_position, WORD_SYNC);
+    at_header    <= word_next_is(deskew_pass, deskew_position, word_position, WORD_HEADER);
+    at_first     <= word_next_is(deskew_pass, deskew_position, word_position, WORD_FIRST);
+    at_segment   <= deskew_pass ? deskew_position >= 5'(WORD_FIRST) && deskew_position <= 5'(WORD_LAST)
+                                : word_position >= 5'(WORD_FIRST - 1) && word_position <= 5'(WORD_LAST - 1);
+    at_status    <= word_next_is(deskew_pass, deskew_position, word_position, WORD_STATUS);
+    at_crc       <= word_next_is(deskew_pass, deskew_position, word_position, WORD_CRC);
+    // The probe hold is used only while trained, when no pair hunts or locks.
+    at_approach  <= approaches_next[active];
+    at_hold      <= holds_next[active];
+    at_hold_last <= hold_lasts_next[active];
+    at_frame_end <= ends_next[active] && !hunt && !lock;
   end
 
-  // timer flags, set one cycle ahead from the next values
+  // timer flags
+  // The done flag is high exactly while the count is zero, because every
+  // load is at least two. The probe flags and the full run of bad frames
+  // come from counts one cycle old, which is right because those counts
+  // never change in the cycle before a verdict.
   logic timer_done;
   logic timer_load;
   logic probe_due;
   logic probe_late;
+  logic probe_counted;
+  logic run_full;
 
   always_ff @(posedge clk) begin
-    timer_done <= !timer_load && timer <= TIMER_WIDTH'(1);
-    probe_due  <= probe_timer_next == PROBE_WIDTH'(PROBE_INTERVAL - 1);
-    probe_late <= probe_timer_next == PROBE_WIDTH'(7);
+    timer_done    <= !timer_load && timer <= TIMER_WIDTH'(1);
+    probe_due     <= probe_timer == PROBE_WIDTH'(PROBE_INTERVAL - 1);
+    probe_late    <= probe_timer == PROBE_WIDTH'(7);
+    probe_counted <= probe_timer != '0;
+    run_full      <= bad_run == 2'd3;
   end
 
   // frame checks
@@ -328,7 +389,7 @@ module link_receiver
   logic [15:0] crc;
   logic [1:0]  upstream_status;
   logic        frame_good;
-  logic [11:0] tag_seen;
+  logic [11:0] tag_expected;
   logic        tag_follows;
   logic        previous_good;
   logic        verdict;
@@ -348,14 +409,16 @@ module link_receiver
     else if (!at_sync && !at_crc) crc <= crc_word(crc, word);
 
     if (verdict) previous_good <= frame_good;
-    if (verdict && frame_good) tag_seen <= tag;
+    if (verdict && frame_good) tag_expected <= tag + 12'd1;
 
     // Both tags are steady for a frame before the verdict, so the
     // comparison is registered.
-    tag_follows <= tag == tag_seen + 12'd1;
+    tag_follows <= tag == tag_expected;
   end
 
-  assign verdict = at_sync && (state[CONFIRM] || state[TRAINED]);
+  // Every use of a verdict is gated by the confirming or trained state,
+  // except the last frame's result and tag, which may follow every frame.
+  assign verdict = at_sync;
 
   // frame boundary from the tick domain
   logic       toggle_sync;
@@ -391,9 +454,17 @@ module link_receiver
     return window[7 - bit_offset -: 4];
   endfunction
 
+  // The pattern of the active pair is registered. The pair number changes
+  // only when training moves on, long before the next test.
+  logic header_pair;
+
+  always_ff @(posedge clk) begin
+    sync_nibble <= SYNC_WORD[4*active +: 4];
+    zero_mask   <= active == 2'd3 ? 4'b0011 : 4'b1111;
+    header_pair <= active == 2'd0;
+  end
+
   always_comb begin
-    sync_nibble = SYNC_WORD[4*active +: 4];
-    zero_mask   = active == 2'd3 ? 4'b0011 : 4'b1111;
     for (int b = 0; b < 4; b++) begin
       logic [3:0] word_header;
       logic [3:0] word_sync;
@@ -404,7 +475,7 @@ module link_receiver
       word_crc    = history_slice({test_history[3], test_history[2]}, 2'(b));
       word_status = history_slice({test_history[4], test_history[3]}, 2'(b));
       match[b]  = word_sync == sync_nibble && (word_status & zero_mask) == 4'd0
-               && (active != 2'd0 || word_header == {3'(LINK), 1'b0});
+               && (!header_pair || word_header == {3'(LINK), 1'b0});
       parity[b] = {^word_crc[3:2], ^word_crc[1:0]};
     end
   end
@@ -457,15 +528,25 @@ module link_receiver
     if (entry_hunting) candidates[entry_address] <= entry_next;
 
   // A hit means the nibble one cycle back was word 1, so the nibble now
-  // being formed is word 2. The nibble formed in the cycle of a lock still
-  // uses the old offset, and nobody reads it.
+  // being formed is word 2. The lock reaches the pair one cycle later, when
+  // the nibble being formed is word 3, and the two nibbles formed meanwhile
+  // still use the old offset, which nobody reads. The lock counts only while
+  // the test shows its pass, so a stray lock flag can't move a trained pair.
   logic [3:0] select_hits;
+  logic       lock_hit;
 
   always_comb begin
     select_hits = entry.alive & entry.changed & entry_match;
     hunt_hit    = test_state == TEST_SELECT && entry_selecting && select_hits != 4'd0;
     hunt_offset = select_hits[0] ? 2'd0 : select_hits[1] ? 2'd1 : select_hits[2] ? 2'd2 : 2'd3;
   end
+
+  always_ff @(posedge clk) begin
+    lock_hit    <= hunt_hit;
+    lock_offset <= hunt_offset;
+  end
+
+  assign lock = lock_hit && test_state == TEST_PASS;
 
   // test result, registered
   logic passed;
@@ -478,8 +559,10 @@ module link_receiver
 
   // eye record
   // The lengths change only at records, which are at least a settle time
-  // apart, so the comparisons are registered. A passing record at the last
-  // tap closes its run with one more tap than counted so far.
+  // apart, so the comparisons are registered. A run counts two for every
+  // passing tap tested and spans one tap less, from its first to its last
+  // passing tap. A passing record at the last tap tested closes its run
+  // with one more.
   logic run_at_least;
   logic run_beyond;
   logic at_last_tap;
@@ -488,33 +571,36 @@ module link_receiver
 
   always_ff @(posedge clk) begin
     run_at_least <= run_length >= best_width;
-    run_beyond   <= run_length > best_width;
-    at_last_tap  <= tap == 7'(MAX_TAP);
+    run_beyond   <= run_length > best_width + 8'd1;
+    at_last_tap  <= tap == 7'(LAST_SWEEP_TAP);
     run_open     <= run_length != 8'd0;
     eye_found    <= best_width >= 8'(MIN_EYE);
   end
 
   // centre and margin of the best run
+  // The margin takes two stages. The record changes only at records, and
+  // the choice is taken six cycles into CHOOSE.
   logic [6:0] half_width;
   logic [7:0] margin_left;
 
-  always_comb begin
-    half_width  = best_width[7:1];
-    margin_left = {1'b0, half_width} - 8'(GUARD) - {7'd0, !best_width[0]};
-  end
+  assign half_width = best_width[7:1];
 
   always_ff @(posedge clk) begin
+    margin_left   <= {1'b0, half_width} - 8'(GUARD) - {7'd0, !best_width[0]};
     chosen_centre <= best_end - half_width;
     chosen_margin <= margin_left[7] || margin_left == 8'd0 ? 6'd1 : margin_left[5:0];
   end
 
-  // probe point of the active pair on the side due
+  // probe points of the active pair on the side due
   // The inner point lies one tap inside the probe point, and the probe point
-  // must lie within the taps 0 to 127. Rebuilt every cycle from the voted
-  // centre and margin, so an upset here lasts at most three cycles.
+  // must lie within the taps 0 to 127. The waiting point lies APPROACH_STEPS
+  // taps further in, but never beyond the centre. Rebuilt every cycle from
+  // the voted centre and margin, so an upset here lasts at most three cycles.
   logic [6:0] probe_centre;
   logic [5:0] probe_margin;
+  logic [5:0] wait_margin;
   logic [7:0] probe_sum;
+  logic [6:0] wait_point;
   logic       probe_valid;
   logic [6:0] probe_inner;
   logic [6:0] probe_tap;
@@ -522,8 +608,10 @@ module link_receiver
   always_ff @(posedge clk) begin
     probe_centre <= centre;
     probe_margin <= margin_active;
+    wait_margin  <= margin_active > 6'(APPROACH_STEPS + 1) ? margin_active - 6'(APPROACH_STEPS + 1) : 6'd0;
     probe_sum    <= {1'b0, probe_centre}
                   + (probe_side ? {2'b0, probe_margin} - 8'd1 : 8'd1 - {2'b0, probe_margin});
+    wait_point   <= probe_side ? probe_centre + {1'b0, wait_margin} : probe_centre - {1'b0, wait_margin};
     probe_valid  <= !probe_sum[7] && (probe_side ? probe_sum[6:0] != 7'(MAX_TAP) : probe_sum[6:0] != 7'd0);
   end
 
@@ -531,25 +619,36 @@ module link_receiver
   assign probe_tap = probe_side ? tap + 7'd1 : tap - 7'd1;
 
   // walk target and walker decisions, one cycle old
-  // The active pair walks to its inner point while it probes and to its
-  // centre otherwise. A step is taken only in a cycle after MOVE was high,
-  // when these reflect the stepped tap. The states that wait for the walk
-  // give the flags a cycle to catch up with a new target. The tap arithmetic
-  // itself uses the voted tap, so the tap register and the delay cell can't
+  // The active pair walks to its waiting point and then to its inner point
+  // while it probes, and to its centre otherwise, from the end of the hold
+  // on. The tap is compared with all three at once and the state picks the
+  // result. A step is taken only in a cycle after MOVE was high, when these
+  // reflect the stepped tap. The states that wait for the walk give the
+  // flags a cycle to catch up with a new target. The tap arithmetic itself
+  // uses the voted tap, so the tap register and the delay cell can't
   // disagree.
-  logic [6:0] target;
+  logic       toward_wait;
+  logic       toward_inner;
+  logic [2:0] goal_needed;
+  logic [2:0] goal_down;
+  logic [1:0] goal;
   logic       walk_needed;
   logic       walk_down;
   logic       settled;
 
-  assign target = state[TRAINED] && probe_state inside {PROBE_START, PROBE_OUT, PROBE_WAIT, PROBE_ARMED,
-                                                        PROBE_HOLD, PROBE_EVAL}
-                ? probe_inner : centre;
+  always_comb begin
+    toward_wait  = probe_state[PROBE_START] || probe_state[PROBE_OUT] || probe_state[PROBE_WAIT]
+                || probe_state[PROBE_ARMED];
+    toward_inner = probe_state[PROBE_APPROACH];
+    goal         = toward_inner ? 2'd1 : toward_wait ? 2'd0 : 2'd2;
+    goal_needed  = {tap != centre, tap != probe_inner, tap != wait_point};
+    goal_down    = {centre < tap, probe_inner < tap, wait_point < tap};
+  end
 
   always_ff @(posedge clk) begin
-    walk_needed <= tap != target;
-    walk_down   <= target < tap;
-    settled     <= tap == target && !move;
+    walk_needed <= goal_needed[goal];
+    walk_down   <= goal_down[goal];
+    settled     <= !goal_needed[goal] && !move;
   end
 
   // link state
@@ -572,7 +671,6 @@ module link_receiver
   logic align_go;
   logic align_pass;
   logic align_fail;
-  logic deskew_pass;
   logic deskew_fail;
   logic confirm_pass;
   logic confirm_fail;
@@ -582,8 +680,8 @@ module link_receiver
     start_done   = state[START] && timer_done;
     settle_done  = state[SETTLE] && timer_done;
     test_done    = state[TEST] && (passed || failed || timer_done);
-    record_last  = state[RECORD] && tap == 7'(MAX_TAP);
-    record_more  = state[RECORD] && tap != 7'(MAX_TAP);
+    record_last  = state[RECORD] && tap == 7'(LAST_SWEEP_TAP);
+    record_more  = state[RECORD] && tap != 7'(LAST_SWEEP_TAP);
     choose_done  = state[CHOOSE] && timer_done;
     goto_fail    = state[GOTO] && timer_done && !eye_found;
     goto_done    = state[GOTO] && timer_done && eye_found && settled;
@@ -595,7 +693,7 @@ module link_receiver
     confirm_pass = state[CONFIRM] && verdict && frame_good && confirmed
                 && tag_follows;
     confirm_fail = state[CONFIRM] && !confirm_pass && timer_done;
-    link_lost    = state[TRAINED] && verdict && !frame_good && bad_run == 2'd3;
+    link_lost    = state[TRAINED] && verdict && !frame_good && run_full;
   end
 
   always_comb begin
@@ -618,9 +716,8 @@ module link_receiver
 
   // Timer loads come from different states, so they never coincide. Every
   // load is at least two, so the registered done flag can be worked out from
-  // the current count.
-  // The trained link uses the timer for the probe hold and the guard cycles
-  // of the return, which only test for zero.
+  // the current count, and it also stops the count at zero. The trained link
+  // doesn't use the timer.
   logic load_settle;
   logic load_test;
   logic load_three;
@@ -628,8 +725,6 @@ module link_receiver
   logic load_deskew;
   logic load_confirm;
   logic load_restart;
-  logic load_hold;
-  logic load_guard;
   logic probe_decide;
   logic step_hold;
 
@@ -641,10 +736,8 @@ module link_receiver
     load_deskew  = align_pass && last_pair;
     load_confirm = deskew_pass;
     load_restart = goto_fail || align_fail || deskew_fail || confirm_fail || link_lost;
-    load_hold    = step_hold && !link_lost;
-    load_guard   = probe_decide && !link_lost;
     timer_load   = load_settle || load_test || load_three || load_six || load_deskew || load_confirm
-                || load_restart || load_hold || load_guard;
+                || load_restart;
     timer_next   = ({TIMER_WIDTH{load_settle}} & TIMER_WIDTH'(SETTLE_CYCLES))
                  | ({TIMER_WIDTH{load_test}} & TIMER_WIDTH'(TEST_CYCLES))
                  | ({TIMER_WIDTH{load_three}} & TIMER_WIDTH'(3))
@@ -652,9 +745,7 @@ module link_receiver
                  | ({TIMER_WIDTH{load_deskew}} & TIMER_WIDTH'(DESKEW_CYCLES))
                  | ({TIMER_WIDTH{load_confirm}} & TIMER_WIDTH'(CONFIRM_CYCLES))
                  | ({TIMER_WIDTH{load_restart}} & TIMER_WIDTH'(START_CYCLES + 1))
-                 | ({TIMER_WIDTH{load_hold}} & TIMER_WIDTH'(HOLD_NIBBLES - 2))
-                 | ({TIMER_WIDTH{load_guard}} & TIMER_WIDTH'(2))
-                 | ({TIMER_WIDTH{!timer_load && timer != '0}} & (timer - TIMER_WIDTH'(1)));
+                 | ({TIMER_WIDTH{!timer_load && !timer_done}} & (timer - TIMER_WIDTH'(1)));
   end
 
   // word alignment and the run of bad frames
@@ -704,30 +795,24 @@ module link_receiver
     close_pass      = state[RECORD] && passed && at_last_tap && run_at_least;
     close_fail      = state[RECORD] && !passed && run_open && run_beyond;
     run_write       = clear_record || state[RECORD];
-    run_length_next = state[RECORD] && passed ? run_length + 8'd1 : 8'd0;
+    run_length_next = state[RECORD] && passed ? run_length + 8'd2 : 8'd0;
     best_write      = clear_record || close_pass || close_fail;
-    best_width_next = clear_record ? 8'd0 : close_pass ? run_length + 8'd1 : run_length;
-    best_end_next   = close_pass ? tap : tap - 7'd1;
+    best_width_next = clear_record ? 8'd0 : close_pass ? run_length + 8'd1 : run_length - 8'd1;
+    best_end_next   = close_pass ? tap : tap - 7'd2;
   end
 
   // probes
-  // One pair at a time walks to its inner point, is armed in word 2 of a
-  // frame that was preceded by a good one, steps out at its hold position
-  // and stays there for the probed frame. The second verdict after the arm
-  // is the probed frame's. A bad frame while the pair is out ends the probe
-  // as a failed one. A probe that has not ended within eight frames sends
-  // the pair back to its centre.
-  logic hold_done;
-  logic guard_done;
+  // One pair at a time walks to its waiting point and is armed in word 2 of
+  // a frame that was preceded by a good one. Late in that frame it walks on
+  // to its inner point, steps out at its hold position and stays there for
+  // the probed frame, then walks back to its centre. The second verdict
+  // after the arm is the probed frame's. A bad frame while the pair walks
+  // out, waits or approaches ends the probe as a failed one. A probe that
+  // has not ended within eight frames sends the pair back to its centre.
   logic probe_fail;
   logic probe_advance;
   logic probe_timeout;
   logic step_walk;
-
-  // Both counts are loaded with values that leave the upper timer bits at
-  // zero, so only the lower bits are tested.
-  assign hold_done  = timer[HOLD_WIDTH-1:0] == '0;
-  assign guard_done = timer[1:0] == 2'd0;
 
   // The probe timer counts verdicts. It starts again whenever a probe
   // starts, is armed or decided and whenever the probes move on or time out.
@@ -735,59 +820,67 @@ module link_receiver
   logic probe_arm;
   logic probe_done;
 
+  // The first verdict after the arm is for the frame before the probed one.
+  // If that frame is bad, the probe fails at once and the pair heads back
+  // while the probed frame is still arriving. The return waits two cycles,
+  // for the centre to follow and for the settled flag of the new target.
+  // Settled is registered, so a walk also gets one cycle in START with the
+  // new target before it is believed.
+  logic decide_out;
+  logic decide_hold;
+  logic to_wait;
+  logic to_approach;
+  logic to_hold;
+  logic to_eval;
+  logic skip;
+  logic return_done;
+  logic timeout_out;
+  logic timeout_return;
+
   always_comb begin
-    probe_state_next = probe_state;
-    probe_start      = 1'b0;
-    probe_arm        = 1'b0;
-    probe_decide     = 1'b0;
-    probe_done       = 1'b0;
-    probe_timeout    = 1'b0;
-    probe_advance    = probe_state == PROBE_NEXT;
+    probe_start    = probe_state[PROBE_IDLE] && verdict && probe_due && probe_valid;
+    skip           = probe_state[PROBE_IDLE] && verdict && probe_due && !probe_valid;
+    decide_out     = (probe_state[PROBE_OUT] || probe_state[PROBE_WAIT]) && verdict && !frame_good;
+    to_wait        = probe_state[PROBE_OUT] && settled && !decide_out;
+    probe_arm      = probe_state[PROBE_WAIT] && at_first && previous_good;
+    timeout_out    = ((probe_state[PROBE_OUT] && !settled) || probe_state[PROBE_WAIT])
+                  && verdict && frame_good && probe_late;
+    decide_hold    = (probe_state[PROBE_ARMED] || probe_state[PROBE_APPROACH] || probe_state[PROBE_HOLD]
+                      || probe_state[PROBE_EVAL]) && verdict && (probe_counted || !frame_good);
+    to_approach    = probe_state[PROBE_ARMED] && at_approach && !decide_hold;
+    to_hold        = probe_state[PROBE_APPROACH] && at_hold && !decide_hold;
+    to_eval        = probe_state[PROBE_HOLD] && at_hold_last && !decide_hold;
+    return_done    = probe_state[PROBE_RETURN] && settled;
+    timeout_return = probe_state[PROBE_RETURN] && !settled && verdict && probe_late;
 
-    unique case (probe_state)
-      PROBE_IDLE:
-        if (verdict && probe_due) begin
-          if (probe_valid) probe_start = 1'b1;
-          else probe_done = 1'b1;
-        end
-      // Settled is registered, so a walk gets one cycle with the new target
-      // before it is believed.
-      PROBE_START:
-        probe_state_next = PROBE_OUT;
-      PROBE_OUT, PROBE_WAIT:
-        if (verdict && !frame_good) probe_decide = 1'b1;
-        else if (probe_state == PROBE_OUT && settled) probe_state_next = PROBE_WAIT;
-        else if (probe_state == PROBE_WAIT && at_first && previous_good) probe_arm = 1'b1;
-        else if (verdict && probe_late) probe_timeout = 1'b1;
-      // The first verdict after the arm is for the frame before the probed
-      // one.
-      PROBE_ARMED, PROBE_HOLD, PROBE_EVAL: begin
-        if (probe_state == PROBE_ARMED && at_hold) probe_state_next = PROBE_HOLD;
-        if (probe_state == PROBE_HOLD && hold_done) probe_state_next = PROBE_EVAL;
-        if (verdict && probe_timer != '0) probe_decide = 1'b1;
-      end
-      PROBE_RETURN:
-        if (guard_done && settled) probe_done = 1'b1;
-        else if (verdict && probe_late) probe_timeout = 1'b1;
-      PROBE_NEXT:
-        probe_state_next = PROBE_IDLE;
-      default:
-        probe_state_next = PROBE_IDLE;
-    endcase
+    probe_decide   = decide_out || decide_hold;
+    probe_done     = skip || return_done;
+    probe_timeout  = timeout_out || timeout_return;
+    probe_advance  = probe_state[PROBE_NEXT];
 
-    // The return waits two cycles, for the centre to follow and for the
-    // settled flag of the new target.
-    if (probe_start) probe_state_next = PROBE_START;
-    if (probe_arm) probe_state_next = PROBE_ARMED;
-    if (probe_decide) probe_state_next = PROBE_RETURN;
-    if (probe_done) probe_state_next = PROBE_NEXT;
-    if (probe_timeout) probe_state_next = PROBE_IDLE;
+    probe_state_next                 = '0;
+    probe_state_next[PROBE_IDLE]     = (probe_state[PROBE_IDLE] && !(verdict && probe_due))
+                                    || probe_state[PROBE_NEXT] || probe_timeout;
+    probe_state_next[PROBE_START]    = probe_start;
+    probe_state_next[PROBE_OUT]      = probe_state[PROBE_START]
+                                    || (probe_state[PROBE_OUT] && !decide_out && !to_wait && !timeout_out);
+    probe_state_next[PROBE_WAIT]     = to_wait
+                                    || (probe_state[PROBE_WAIT] && !decide_out && !probe_arm && !timeout_out);
+    probe_state_next[PROBE_ARMED]    = probe_arm || (probe_state[PROBE_ARMED] && !decide_hold && !to_approach);
+    probe_state_next[PROBE_APPROACH] = to_approach || (probe_state[PROBE_APPROACH] && !decide_hold && !to_hold);
+    probe_state_next[PROBE_HOLD]     = to_hold || (probe_state[PROBE_HOLD] && !decide_hold && !to_eval);
+    probe_state_next[PROBE_EVAL]     = to_eval || (probe_state[PROBE_EVAL] && !decide_hold);
+    probe_state_next[PROBE_FOLLOW]   = probe_decide;
+    probe_state_next[PROBE_GUARD]    = probe_state[PROBE_FOLLOW];
+    probe_state_next[PROBE_RETURN]   = probe_state[PROBE_GUARD]
+                                    || (probe_state[PROBE_RETURN] && !return_done && !timeout_return);
+    probe_state_next[PROBE_NEXT]     = probe_done;
 
     probe_timer_next = verdict ? probe_timer + PROBE_WIDTH'(1) : probe_timer;
     if (probe_start || probe_arm || probe_decide || probe_done || probe_timeout) probe_timer_next = '0;
 
     if (!state[TRAINED]) begin
-      probe_state_next = PROBE_IDLE;
+      probe_state_next = PROBE_STATES'(1) << PROBE_IDLE;
       probe_timer_next = '0;
       probe_start      = 1'b0;
       probe_arm        = 1'b0;
@@ -822,26 +915,40 @@ module link_receiver
   logic       centre_write;
   logic [6:0] centre_next;
 
+  // The next pair's centre and the followed centre are worked out a cycle
+  // ahead into a triplicated register. The first is read only when the
+  // probes move on and the second only in the cycle after a decision, and
+  // neither the pair, the side nor a centre changes in the cycle before.
+  logic [6:0] centre_followed;
+  logic       centre_room;
+
   always_ff @(posedge clk)
     probe_failed <= probe_fail;
 
+  tmr_reg #(.WIDTH(15)) follow_reg (
+    .clk, .reset, .write_enable(1'b1),
+    .write_data({centres[active + 2'd1], probe_side ? centre - 7'd1 : centre + 7'd1,
+                 probe_side ? centre != 7'd0 : centre != 7'(MAX_TAP)}),
+    .value({centre_following, centre_followed, centre_room}), .mismatch(upset[27])
+  );
+
   always_comb begin
     park         = state[NEXT] || probe_advance;
-    follow       = probe_failed && probe_state == PROBE_RETURN
-                && (probe_side ? centre != 7'd0 : centre != 7'(MAX_TAP));
+    follow       = probe_failed && probe_state[PROBE_FOLLOW] && centre_room;
     centre_write = load || state[NEXT] || choose_done || probe_advance || follow;
     centre_next  = load || state[NEXT] ? 7'd0
                  : choose_done ? chosen_centre
                  : probe_advance ? centre_following
-                 : probe_side ? centre - 7'd1 : centre + 7'd1;
+                 : centre_followed;
   end
 
   // walker
-  // The sweep steps the tap up once in STEP, and the walker takes over from
-  // the walk to the centre on. Walk one tap every other cycle. DIRECTION
-  // changes only while MOVE is low, so it is steady at every falling edge of
-  // MOVE, where DELAYF steps. The walker stands still while the probe step
-  // is out and brings the tap back to the inner point when the hold ends.
+  // The sweep steps the tap up once in STEP and once more as soon as MOVE
+  // is low in SETTLE, so every second tap is tested. The walker takes over
+  // from the walk to the centre on. Walk one tap every other cycle.
+  // DIRECTION changes only while MOVE is low, so it is steady at every
+  // falling edge of MOVE, where DELAYF steps. The walker stands still while
+  // the probe step is out and heads for the centre when the hold ends.
   // The walking tap belongs to the active pair, so it takes the next pair's
   // centre when the probes move on. The pair has settled by then, so no step
   // is under way.
@@ -851,9 +958,9 @@ module link_receiver
   always_comb begin
     walking         = !(state[START] || state[SETTLE] || state[TEST] || state[RECORD] || state[STEP]
                         || state[CHOOSE] || state[NEXT]);
-    step_sweep      = state[STEP];
-    step_walk       = walking && !move && walk_needed && probe_state != PROBE_HOLD;
-    step_hold       = probe_state == PROBE_ARMED && at_hold && state[TRAINED];
+    step_sweep      = state[STEP] || (state[SETTLE] && tap[0] && !move);
+    step_walk       = walking && !move && walk_needed && !probe_state[PROBE_HOLD];
+    step_hold       = probe_state[PROBE_APPROACH] && at_hold && state[TRAINED];
     tap_write       = load || state[NEXT] || step_sweep || step_walk || step_hold || probe_advance;
     tap_next        = load || state[NEXT] ? 7'd0
                     : probe_advance ? centre_following
@@ -866,10 +973,16 @@ module link_receiver
 
   // frame counter
   // Only the slot bits of the local frame number are kept, and the tag
-  // check of the proc side covers the rest.
+  // check of the proc side covers the rest. The wrap is flagged a cycle
+  // ahead. Only a boundary moves the cycle otherwise, and it clears the flag.
+  logic frame_last;
+
+  always_ff @(posedge clk)
+    frame_last <= frame_cycle == 5'(FRAME_WORDS - 2) && !boundary;
+
   always_comb begin
-    frame_cycle_next  = frame_cycle == 5'(FRAME_WORDS - 1) ? 5'd0 : frame_cycle + 5'd1;
-    frame_local_next  = frame_cycle == 5'(FRAME_WORDS - 1) ? frame_local + 2'd1 : frame_local;
+    frame_cycle_next  = frame_last ? 5'd0 : frame_cycle + 5'd1;
+    frame_local_next  = frame_last ? frame_local + 2'd1 : frame_local;
     timing_valid_next = timing_valid;
     if (boundary) begin
       frame_cycle_next = '0;
@@ -882,17 +995,23 @@ module link_receiver
   end
 
   // ring slot of the frame starting now
+  // The link is trained after this verdict if it confirms now or was
+  // trained and is not lost. Spelled out here, because the whole next state
+  // is too deep for the frame flag.
+  logic trained_after;
+
   always_comb begin
+    trained_after     = (state[CONFIRM] && frame_good && confirmed && tag_follows)
+                     || (state[TRAINED] && (frame_good || !run_full));
     slot_next         = slot;
     frame_active_next = frame_active;
     if (at_sync) begin
       slot_next         = slot_frame;
-      frame_active_next = state_next[TRAINED] && timing_valid;
+      frame_active_next = trained_after && timing_valid;
     end
   end
 
   // triplicated registers
-  logic [3:0] probe_state_bits;
   logic [2:0] test_state_bits;
 
   tmr_reg #(.WIDTH(LINK_STATES), .INIT(LINK_STATES'(1) << START)) state_reg (
@@ -936,11 +1055,10 @@ module link_receiver
     .clk, .reset, .write_enable(1'b1), .write_data(frame_active_next), .value(frame_active),
     .mismatch(upset[11])
   );
-  tmr_reg #(.WIDTH(4), .INIT(4'(PROBE_IDLE))) probe_state_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(probe_state_next), .value(probe_state_bits),
+  tmr_reg #(.WIDTH(PROBE_STATES), .INIT(PROBE_STATES'(1) << PROBE_IDLE)) probe_state_reg (
+    .clk, .reset, .write_enable(1'b1), .write_data(probe_state_next), .value(probe_state),
     .mismatch(upset[12])
   );
-  assign probe_state = probe_state_t'(probe_state_bits);
 
   tmr_reg #(.WIDTH(PROBE_WIDTH)) probe_timer_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(probe_timer_next), .value(probe_timer),
@@ -1008,6 +1126,7 @@ module link_receiver
 
   // ring write port
   assign ring_write  = frame_active && at_segment;
+  assign ring_open   = frame_active && at_first;
   assign ring_slot   = slot;
   assign ring_index  = word_position - 5'(WORD_FIRST);
   assign ring_data   = word;

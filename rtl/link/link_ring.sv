@@ -15,6 +15,7 @@ module link_ring
   input  logic              ring_write,
   input  logic [1:0]        ring_slot,
   input  logic [4:0]        ring_index,
+  input  logic              ring_open,
   input  logic [15:0]       ring_data,
   input  logic              ring_close,
   input  logic [11:0]       ring_tag,
@@ -95,7 +96,7 @@ module link_ring
     slot_meta_t meta_next;
 
     always_comb begin
-      opening   = ring_write && ring_index == 5'd0 && ring_slot == 2'(s);
+      opening   = ring_open && ring_slot == 2'(s);
       closing   = ring_close && ring_slot == 2'(s);
       meta_next = meta[s];
       if (opening) meta_next.good = 1'b0;
@@ -208,7 +209,7 @@ module link_ring
     if (write_reset_voted) begin
       open_slots <= '0;
     end else begin
-      if (ring_write && ring_index == 5'd0) open_slots[ring_slot] <= 1'b1;
+      if (ring_open) open_slots[ring_slot] <= 1'b1;
       if (ring_close) open_slots[ring_slot] <= 1'b0;
     end
 

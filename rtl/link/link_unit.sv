@@ -25,7 +25,7 @@ module link_unit
   output logic [RECEIVER_UPSETS+RING_UPSETS-1:0] upset,
 
   input  logic                proc_clk,
-  input  logic                proc_reset_request,
+  input  logic                proc_reset,
   input  logic                read_enable,
   input  logic [11:0]         read_frame,
   input  logic [3:0]          read_pair,
@@ -45,22 +45,18 @@ module link_unit
 
   logic [2:0] link_reset;
   logic       link_reset_voted;
-  logic       proc_reset;
 
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reset_sync link_reset_sync (
     .clk(link_clk), .reset_request(link_reset_request),
     .reset_copy(link_reset), .reset_voted(link_reset_voted)
   );
-  tmr_reset_sync proc_reset_sync (
-    .clk(proc_clk), .reset_request(proc_reset_request),
-    .reset_copy(), .reset_voted(proc_reset)
-  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   logic        ring_write;
   logic [1:0]  ring_slot;
   logic [4:0]  ring_index;
+  logic        ring_open;
   logic [15:0] ring_data;
   logic        ring_close;
   logic [11:0] ring_tag;
@@ -85,6 +81,7 @@ module link_unit
     .ring_write,
     .ring_slot,
     .ring_index,
+    .ring_open,
     .ring_data,
     .ring_close,
     .ring_tag,
@@ -105,6 +102,7 @@ module link_unit
     .ring_write,
     .ring_slot,
     .ring_index,
+    .ring_open,
     .ring_data,
     .ring_close,
     .ring_tag,

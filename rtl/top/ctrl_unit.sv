@@ -133,11 +133,14 @@ module ctrl_unit #(
   assign enable_request    = state == ENABLED;
 
   // reference losses
-  logic [15:0] relock_next;
-  assign relock_next = relock_count + 16'(state == ENABLED && state_next == LOST);
+  // The count is written only on a loss. Written every cycle, its adder would
+  // drive the three copies' flip-flops directly, and the placer packs such
+  // flip-flops into the adder's slices, where no region can hold all three.
+  logic relock_seen;
+  assign relock_seen = state == ENABLED && state_next == LOST;
 
   tmr_reg #(.WIDTH(16)) relock_register (
-    .clk(clk), .reset(reset), .write_enable(1'b1), .write_data(relock_next),
+    .clk(clk), .reset(reset), .write_enable(relock_seen), .write_data(relock_count + 16'd1),
     .value(relock_count), .mismatch(mismatch[4]));
 
   // scrub schedule

@@ -117,6 +117,10 @@ module trigger_top
     .mismatch          (ctrl_mismatch)
   );
 
+  // proc resets, also used by the ring read ports
+  logic [2:0]  proc_reset;
+  logic        proc_reset_voted;
+
   // link units
   logic [N_LINKS-1:0]      read_valid;
   link_segment_t [N_LINKS-1:0][1:0] read_segments;
@@ -151,7 +155,7 @@ module trigger_top
       .bad_frames         (),
       .upset              (),
       .proc_clk           (proc_clk),
-      .proc_reset_request (pll_domains_reset),
+      .proc_reset         (proc_reset_voted),
       .read_enable        (read_enable),
       .read_frame         (read_frame),
       .read_pair          (read_pair),
@@ -166,8 +170,6 @@ module trigger_top
   end
 
   // proc
-  logic [2:0]  proc_reset;
-  logic        proc_reset_voted;
   logic        scrub_step_proc;
   logic        scrub_pass_done_proc;
   logic        decision_write;

@@ -3,8 +3,9 @@
 One `link_unit` (receiver, ring and both reset synchronizers) was linted,
 synthesized and placed and routed alone on the LFE5U-85F, CABGA756, speed 8.
 The link clock was constrained to 160 MHz and the proc clock to 120 MHz, a
-third above their 120 MHz and 90 MHz. The 160 MHz target is not met: the best
-seed reaches 132.4 MHz.
+third above their 120 MHz and 90 MHz. The 160 MHz target is not met in this
+first run: the best seed reaches 132.4 MHz. It is met on all four seeds from
+the section Closing 160 MHz with the copies kept on.
 
 ## Commands
 
@@ -320,3 +321,198 @@ run` passes (0 steps failed), and it does not compile the link files.
   write leaves a centre that only the probes move back.
 - No injection run, netlist simulation or four-state run. The smoke bench is
   not a project test.
+
+## Closing 160 MHz with the copies kept
+
+This run took the link clock from 135.0 to 145.9 MHz to 165.6 to 168.1 MHz
+on the four seeds, with every triplicated register kept and checked. The
+netlists were made as in Area cut, Method (flat `read_slang`, the keep
+attributes of `flow/synth.sh`, `synth_ecp5 -nowidelut`), placed and routed
+with `nextpnr-ecp5 --85k --package CABGA756 --out-of-context --freq 160
+--speed 8 --seed S`, at most three seeds at a time. `--freq 160` holds both
+clocks to 160 MHz. The base netlist was run again and gave the earlier
+figures seed for seed.
+
+### Cause
+
+Every worst path ran from a voted register through six or seven LUT levels
+into a copy of another one:
+
+```
+ERROR: Max frequency for clock 'link_clk': 134.95 MHz (FAIL at 160.00 MHz)
+  receiver.active_reg.copy_a.state -> receiver.centre_reg.copy_a.state: 7 LUT levels, 7.02 ns
+ERROR: Max frequency for clock 'link_clk': 145.14 MHz (FAIL at 160.00 MHz)
+  receiver.probe_state_reg.copy_c.state -> receiver.g_pair[1].pair.centre_reg.copy_b.state: 6 LUT levels
+```
+
+A routed level costs about 0.8 ns here (0.18 ns in the LUT, the rest in
+routing), so 6.25 ns holds six levels after the clock-to-out and little more.
+Counted on the synthesized netlist, 52 flip-flop inputs sat behind eight LUT
+levels and 84 behind seven. Most had the same shape: the vote, a decode of
+the four-bit probe state or a multiplexer on the voted pair number, an
+increment or a compare, and the copy's write multiplexer. Two groups of flags
+that were registered to save a level cost one instead. The word and pair
+position flags were worked out from the next position and the probe count
+flags from the next count, so the whole next-state logic sat in front of
+them. The probe also loaded the training timer for its hold and its return,
+which put the probe decision into the timer's next state.
+
+### Changes
+
+- The position flags come from the present position, with the deskew, hunt
+  and lock jumps handled beside it, and the ring opens a slot on the word-2
+  flag instead of comparing the segment index.
+- The probe count flags, the full run of bad frames and the frame counter's
+  wrap come from values one cycle old, which never change in the cycle
+  before they are read. The timer's done flag replaces its zero test.
+- The probe no longer uses the timer. The hold ends at a position of the
+  pair, and the two cycles of the return's guard are two states.
+- The probe state is one-hot (12 states, earlier 9 in four bits).
+- The walker compares the tap with the waiting point, the inner point and the
+  centre at once, and the probe state picks the result.
+- The next pair's centre and the centre that a failed probe moves to are
+  worked out a cycle ahead into a new 15-bit triplicated register. An
+  untriplicated register there would write an upset straight into a centre,
+  so it has its own mismatch flag and `upset` is 49 bits wide.
+- The tap test addresses its table through a one-hot copy of the pair number
+  one cycle old, and the pair's sync pattern is registered. The lock reaches
+  the pair one cycle later (position word 3) and counts only while the test
+  shows its pass.
+- The tag is compared with the stored tag plus one, the eye margin takes two
+  stages, the skew bound is tested on the bits of the difference, and the
+  verdict is the word-0 flag, because all its uses are gated by their state.
+
+After these, no flip-flop input is behind more than six levels.
+
+| Seed | before: link_clk, proc_clk (MHz) | after: link_clk, proc_clk (MHz) |
+|---|---|---|
+| 1 | 144.0, 178.9 | 165.6, 174.1 |
+| 2 | 135.0, 175.5 | 168.1, 184.3 |
+| 3 | 145.9, 180.5 | 166.0, 175.3 |
+| 4 | 145.1, 165.2 | 166.9, 187.6 |
+| TRELLIS_COMB, TRELLIS_FF | 2,182, 1,323 | 2,382, 1,431 |
+
+```
+Info: Max frequency for clock 'link_clk': 165.56 MHz (PASS at 160.00 MHz)   (seed 1)
+Info: Max frequency for clock 'link_clk': 168.14 MHz (PASS at 160.00 MHz)   (seed 2)
+```
+
+The worst paths left are the link state into the timer through the loss of
+the link, the timer's own decrement, and the skew round, all six levels or a
+carry chain. `check_tmr.py --shared-voter` passes on the new netlist with 49
+groups and 296 bits.
+
+`flow/ooc/link_unit.f` now lists the unit's sources, so the shared script
+runs it as `flow/ooc/ooc.sh -t link_unit -f flow/ooc/link_unit.f -o OUT -c 160
+-x --speed -x 8`. It reads the sources without keep attributes and merges the
+copies, and it gives 197.0, 185.7, 171.4 and 192.8 MHz on seeds 1 to 4 (1,548
+TRELLIS_COMB, 819 TRELLIS_FF). These figures do not stand for the protected
+design.
+
+| Synthesis of one link unit | LUT4 | CCU2C | LUT4 eq. | FF |
+|---|---|---|---|---|
+| whole-design style, before | 1,788 | 109 | 2,006 | 1,323 |
+| whole-design style, after | 1,880 | 143 | 2,166 | 1,431 |
+| as `trigger_top` connects it, before | 1,432 | 109 | 1,650 | 1,317 |
+| as `trigger_top` connects it, after | 1,471 | 143 | 1,757 | 1,425 |
+
+Six units grow by about 640 LUT4 equivalents and 650 flip-flops, most of it
+in the three tap compares of the walker (carry cells), the one-hot probe
+state and the new triplicated register.
+
+## Shorter training
+
+One training took up to about 134,500 link cycles (1.12 ms), so a training
+and one retry did not fit the 2 ms of the relock sequence. The first attempt
+cut the test from 8 to 4 frames per tap. In the top-level testbench it found
+eyes at the far ends of the tap range (pair 3 centred at taps 9, 116 and 117
+on three links), and the links failed more probes. The test keeps a
+candidate only if the CRC word changes within the test, and over four idle
+frames the two parities of one CRC nibble stay put often enough to fail a
+tap inside the eye, which splits it. That attempt was dropped.
+
+The sweep now tests every second tap with the full 8 frames. A run of `n`
+passing taps tested is `2n - 1` taps wide, so each eye edge is known to one
+tap, well inside the guard of 4. The longest training is about 68,400 cycles
+(570 us), and a training with one retry ends within 1.14 ms.
+
+| Training | before | after |
+|---|---|---|
+| bound, one training | about 134,500 cycles (1.12 ms) | about 68,400 cycles (570 us) |
+| top-level testbench, after the link reset | 940.7 to 947.7 us | 476.7 to 480.3 us |
+| smoke bench (not a project test), after the link reset | 116,258 cycles | 58,898 cycles (491 us) |
+| smoke bench, taps after training | 100 58 79 45 | 100 58 80 46 |
+
+## Cost of a failed probe
+
+`make -C tb/top run` failed on the base design because link 0 lost 9 frames
+for 8 failed probes. A trace of the receiver in that run showed the extra
+frame: the frame after a probe that had passed, sampled while the pair
+walked back from its inner point. The cause is in the probe sequence. The
+pair waited at its inner point, one tap from the probe point, for the whole
+frame before the probed one and walked back only after the probed frame's
+verdict, so the frames on both sides saw the inner point on their sync, tag
+and CRC words. With jitter the eye edge is a slope several taps wide, and
+the tap next to the probe point fails almost as often as the probe point
+itself. The first verdict after the arm, for the frame before the probed
+one, was also skipped without looking at it.
+
+The pair now waits three taps further in, walks to the inner point in the
+last nibbles of the frame before, holds the probe point for raw nibbles 2 to
+21 and heads back right after the hold. The neighbouring frames never come
+closer than two taps to the probe point. A bad frame before the probed one
+ends the probe as a failed one and sends the pair back at once. The drift
+sweep stimulus of the top-level testbench (5,000 model frames, seed 1), all
+six links together:
+
+| Drift of the fastest link | design | failed probes | bad frames | beyond one per probe | model frames failed |
+|---|---|---|---|---|---|
+| 0.2 ps/us | before | 92 | 93 | 1 | 1 |
+| 0.2 ps/us | after | 107 | 107 | 0 | 0 |
+| 0.4 ps/us | before | 169 | 226 | 57 | 16 |
+| 0.4 ps/us | waiting point only | 227 | 243 | 16 | 1 |
+| 0.4 ps/us | after | 215 | 221 | 6 | 3 |
+| 0.8 ps/us | before | 334 | 642 | 308 | 162 |
+| 0.8 ps/us | after | 341 | 436 | 95 | 20 |
+
+"Waiting point only" is the new sequence without the early end after a bad
+frame before the probed one and with the hold on raw nibbles 1 to 21, which
+left that frame's CRC word one tap from the probe point. The "before" and
+"waiting point only" rows ran a copy of the bench with a module bound into
+the receiver that prints its probe states, which is also how the extra
+frames were placed.
+
+`make -C tb/top run` now passes (9,787 passed, 0 failed, no design
+assertion), with 16 failed probes and 16 bad frames over the six links, so
+the top-bench line left the known misses. Frames next to a probed one can
+still be lost when the eye edge moves past them faster than the probes
+follow, as at 0.4 ps/us and above, so the one-frame rule holds at the bench's
+default drift of 0.2 ps/us and not beyond it. The smoke bench at 0.25 bit
+over 2,000 frames still fails its one-frame check (78 bad frames for 44
+failed probes, earlier 93 for 42), because that drift is faster than the
+follower. The smoke bench's other scenarios of Area cut pass on the new
+unit.
+
+`make -C tb/top hooks` fails on the new unit and on the base unit alike. The
+dropped link 4 retrains in about 2,400 frames (480 us), and the run ends
+1,650 frames after the drop, so the link is still masked at the end. Of the
+177 model frames that fail, 150 come after the 1,500 frames that the bench
+allows either way, and 27 lie inside them where a failed probe on another
+link adds to the mask, which the bench does not combine with that window.
+The base unit needs twice as long and fails the same way (167 model
+frames). In both, a
+planted CRC error that falls on a probe is counted once as a bad frame and
+once as a failed probe, which breaks the bench's sum for that link (link 3
+here, link 1 on the base unit). The run length and that sum belong to the
+bench.
+
+### Not done or not checked
+
+- `make -C tb/top hooks` fails as described above.
+- The whole design was not synthesized or placed again.
+- `make lint` stops on eight PINMISSING warnings at `trigger_top.sv` line 203
+  (new `proc_core` ports that the top does not connect yet). The link files
+  lint clean on their own and give no warning in the whole-design lint.
+- No injection run, netlist simulation or four-state run.
+- The chosen centre and margin are still written from untriplicated
+  registers at the end of a pair's sweep.

@@ -193,4 +193,29 @@ module ram_secded #(
 
   assign scrub_pass_done = finish && last;
 
+`ifdef UPSET_INJECTION
+  // upset access for simulation, with a report of every write
+  import "DPI-C" context function void upset_register(input string path, input int kind,
+                                                      input int words, input int width);
+  import "DPI-C" context function void upset_written(input int word, input int source,
+                                                     input bit [127:0] data);
+  export "DPI-C" function upset_flip;
+  export "DPI-C" function upset_peek;
+
+  function automatic void upset_flip(input int word, input int position);
+    memory[word] = memory[word] ^ (CODE_WIDTH'(1) << position);
+  endfunction
+
+  function automatic bit upset_peek(input int word, input int position);
+    return memory[word][position];
+  endfunction
+
+  always @(posedge clk) begin
+    if (a_enable && a_write) upset_written(int'(a_address), 0, 128'(a_codeword));
+    if (b_enable && b_write) upset_written(int'(agent.address), 1, 128'(b_fixed));
+  end
+
+  initial upset_register($sformatf("%m"), 3, DEPTH, CODE_WIDTH);
+`endif
+
 endmodule

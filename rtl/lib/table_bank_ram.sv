@@ -95,4 +95,27 @@ module table_bank_ram #(
     b_odd    <= ^b_word;
   end
 
+`ifdef UPSET_INJECTION
+  // upset access for simulation, with a report of every write-back
+  import "DPI-C" context function void upset_register(input string path, input int kind,
+                                                      input int words, input int width);
+  import "DPI-C" context function void upset_written(input int word, input int source,
+                                                     input bit [127:0] data);
+  export "DPI-C" function upset_flip;
+  export "DPI-C" function upset_peek;
+
+  function automatic void upset_flip(input int word, input int position);
+    memory[word] = memory[word] ^ (CODE_WIDTH'(1) << position);
+  endfunction
+
+  function automatic bit upset_peek(input int word, input int position);
+    return memory[word][position];
+  endfunction
+
+  always @(posedge clk)
+    if (b_written) upset_written(int'(b_address), 1, 128'(b_write_data));
+
+  initial upset_register($sformatf("%m"), 4, DEPTH, CODE_WIDTH);
+`endif
+
 endmodule

@@ -39,4 +39,45 @@ module tmr_reg #(
 
   assign mismatch = |((state_a ^ state_b) | (state_a ^ state_c));
 
+`ifdef UPSET_INJECTION
+  // upset access for simulation, words are the copies
+  import "DPI-C" context function void upset_register(input string path, input int kind,
+                                                      input int words, input int width);
+  export "DPI-C" function upset_flip;
+  export "DPI-C" function upset_peek;
+  export "DPI-C" function upset_writing;
+
+  int               upset_request = 0;
+  logic [WIDTH-1:0] upset_mask [3] = '{default: '0};
+
+  function automatic void upset_flip(input int word, input int position);
+    upset_mask[word] = upset_mask[word] ^ (WIDTH'(1) << position);
+    upset_request    = upset_request + 1;
+  endfunction
+
+  // The flip is made in an initial block, because Verilator refuses a blocking
+  // write from anywhere else to a flip-flop that another process assigns.
+  initial forever begin
+    @(upset_request);
+    copy_a.state = copy_a.state ^ upset_mask[0];
+    copy_b.state = copy_b.state ^ upset_mask[1];
+    copy_c.state = copy_c.state ^ upset_mask[2];
+    upset_mask   = '{default: '0};
+  end
+
+  function automatic bit upset_peek(input int word, input int position);
+    case (word)
+      0:       return copy_a.state[position];
+      1:       return copy_b.state[position];
+      default: return copy_c.state[position];
+    endcase
+  endfunction
+
+  function automatic bit upset_writing();
+    return write_enable;
+  endfunction
+
+  initial upset_register($sformatf("%m"), 0, 3, WIDTH);
+`endif
+
 endmodule

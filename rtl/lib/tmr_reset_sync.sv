@@ -17,4 +17,40 @@ module tmr_reset_sync #(
   assign reset_voted = (reset_copy[0] & reset_copy[1]) | (reset_copy[0] & reset_copy[2])
                      | (reset_copy[1] & reset_copy[2]);
 
+`ifdef UPSET_INJECTION
+  // upset access for simulation, word c * STAGES + s is stage s of chain c
+  import "DPI-C" context function void upset_register(input string path, input int kind,
+                                                      input int words, input int width);
+  export "DPI-C" function upset_flip;
+  export "DPI-C" function upset_peek;
+
+  int                upset_request = 0;
+  logic [STAGES-1:0] upset_mask [3] = '{default: '0};
+
+  function automatic void upset_flip(input int word, input int position);
+    upset_mask[word / STAGES] = upset_mask[word / STAGES] ^ (STAGES'(1) << (word % STAGES));
+    upset_request             = upset_request + 1;
+  endfunction
+
+  // The flip is made in an initial block, because Verilator refuses a blocking
+  // write from anywhere else to a flip-flop that another process assigns.
+  initial forever begin
+    @(upset_request);
+    copy_a.stage = copy_a.stage ^ upset_mask[0];
+    copy_b.stage = copy_b.stage ^ upset_mask[1];
+    copy_c.stage = copy_c.stage ^ upset_mask[2];
+    upset_mask   = '{default: '0};
+  end
+
+  function automatic bit upset_peek(input int word, input int position);
+    case (word / STAGES)
+      0:       return copy_a.stage[word % STAGES];
+      1:       return copy_b.stage[word % STAGES];
+      default: return copy_c.stage[word % STAGES];
+    endcase
+  endfunction
+
+  initial upset_register($sformatf("%m"), 2, 3 * STAGES, 1);
+`endif
+
 endmodule

@@ -103,9 +103,11 @@ sets or ORed into the next frame's byte.
 Cut sets
 ~~~~~~~~
 
-The cut sets live in a ``ram_secded`` of sixteen 29-bit words (two EBRs).
-Word ``2 n`` holds bits 28 to 0 of cut set ``n`` in the ``cut_set_t`` layout
-and word ``2 n + 1`` holds bits 54 to 29, with the top three data bits zero.
+The cut sets live in a ``ram_secded`` of sixteen 32-bit words (three EBRs,
+because the 39-bit codeword needs three 18-bit ports). Word ``2 n`` holds
+bits 31 to 0 of cut set ``n`` in the ``cut_set_t`` layout and word
+``2 n + 1`` holds bits 54 to 32, with the upper data bits zero, so each word
+is one register of the bus.
 After device configuration a loader writes the eight ``DEFAULT_CUTS`` of the
 constants package through port A in the first 16 proc cycles. Its address
 counter is a ``tmr_reg`` that no reset clears, so the cut sets survive every
@@ -120,9 +122,11 @@ The working bank of frame ``k`` is therefore read from the RAM during the
 window of frame ``k - 1`` and is used in cycles 2 to 19 of frame ``k``'s window,
 which are exactly the cycles in which frame ``k``'s tracks are compared.
 
-A host write port for the cut sets is not built. Writes from the register
-map (interface document, Register map) are meant to use port A, which only
-the loader writes now.
+The host port (``host_request`` to ``host_uncorrectable``) reads and writes
+one word through port A in window cycles 16 and 17, which the datapath never
+uses. The Register map document (Cut sets) gives its timing and the outcome
+when it meets the scrub agent or a reset. Its inputs default to zero, so an
+instance without the port never uses it.
 
 Resets
 ~~~~~~

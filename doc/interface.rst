@@ -94,7 +94,28 @@ Readout
 
   An empty event (the latency ring entry does not hold the named frame) has
   the empty bit set and only the header and the trailer, with a word count
-  of 2.
+  of 2. Its link mask is 0x3F and its decision byte zero. The error bit of an
+  empty event says that the entry's tag or decision word was uncorrectable.
+  In a full event it says that a segment or track word was uncorrectable,
+  and that word is sent as read.
+
+  An accept that finds eight accepts queued, or all 32 event slots taken,
+  gives no event. The readout unit flags each such drop, but no register
+  counts the drops yet. Apart from accepts removed by a proc reset or a
+  reset command, the events sent and the accepts dropped add up to the
+  accepts received. An event is read whole from the
+  ring when its accept latency is at most 472 ticks and the builder is idle,
+  or at most 192 ticks behind a full queue of accepts. Later than that the
+  entry may have been overwritten, and the event is sent empty.
+
+  A reset command lets the MAC finish the event it has started, discards
+  every other waiting event and queues new accepts, which are built once
+  the FIFO is empty. A proc reset loses the queued accepts and the event
+  being built, and events already in the FIFO are still sent. After an
+  eth_tx reset the event that was being sent is sent again from its header.
+  Readout datagrams go to the MAC address learned from the readout host, or
+  to the broadcast address until that host has sent a request (see the
+  Ethernet design note).
 
 Register bus
 ------------
@@ -104,8 +125,18 @@ Register requests arrive as UDP datagrams on port 5000. A request is a
 address word (bit 31 set for a write) and, for a write, a 32-bit data word.
 The reply carries the same sequence number and, for every operation, a
 32-bit status word and the 32-bit data read (writes return the value read
-back after the write). A request is executed in order and never retried by
-the board.
+back after the write). A request is executed in order. The board does not
+retry a request on its own, but a ctrl reset in the middle of a request runs
+it again from its first operation, so a write may then take effect twice.
+
+A write to a read-only register has no effect and returns status 0 with the
+current value. Addresses with any of bits 30 to 24 set return status 1
+without a bus access. A cut-set write or read that finds an uncorrectable
+word returns status 4, and a cut set written while decision window k is
+open is used from window k + 2. The lane tables (0x100000 and up) are not
+yet writable and return status 1. A register access takes 1 ctrl cycle for
+a ctrl register, 4 to 8 cycles through a bridge, and at most 16 cycles when
+the target has no clock.
 
 ========  =====================================================
 Status    Meaning
@@ -130,13 +161,17 @@ Address      Name                Domain  Access   Content
 0x000000     board_id            ctrl    R        design identifier 0x4C31544B
 0x000001     board_number        ctrl    RW       board position in the ring (0 to 7)
 0x000002     run_state           ctrl    RW       0 configure, 1 running
-0x000003     status              ctrl    R        PLL locks, reference present, link
-                                                  trained bits, output enable
-0x000004     upset_count         ctrl    R/clear  corrected upsets in triplicated state
-0x000005     ram_correct_count   ctrl    R/clear  corrected RAM words
-0x000006     ram_fail_count      ctrl    R/clear  uncorrectable RAM words
-0x000007     scrub_pass_time     ctrl    R        last scrub pass in ctrl cycles
-0x000008     relock_count        ctrl    R/clear  reference losses seen
+0x000003     status              ctrl    R        bit 0 system PLL locked, 1 local PLL
+                                                  locked, 2 reference present, 3 output
+                                                  enable, 13-8 link trained
+0x000004     upset_count         ctrl    R/clear  corrected upsets in triplicated state,
+                                                  32 bits, saturating
+0x000005     ram_correct_count   ctrl    R/clear  corrected RAM words, 32 bits, saturating
+0x000006     ram_fail_count      ctrl    R/clear  uncorrectable RAM words, 32 bits,
+                                                  saturating
+0x000007     scrub_pass_time     ctrl    R        last scrub pass in ctrl cycles, bit 31
+                                                  set when it was late
+0x000008     relock_count        ctrl    R/clear  reference losses seen, 16 bits, wrapping
 0x010000     latency_ticks       tick    RW g     L, 1 to 80, default in the specification
 0x010001     accept_latency      tick    RW g     ticks, a multiple of 8, 64 to 504
 0x010002     frame_number        tick    R        current frame number
@@ -148,7 +183,8 @@ Address      Name                Domain  Access   Content
 0x020010     link_mask_force     proc    RW g     bit l masks link l in every frame
 0x020011     masked_frames[l]    proc    R/clear  frames masked per link (l = 0 to 5)
 + l
-0x03L000     link_status[L]      link    R        trained, retrain count, bad frames
+0x03L000     link_status[L]      link    R        bits 31-16 bad frames, 15-8 retrain
+                                                  count, 0 trained
 0x03L001     tap[L][p]           link    R        delay tap of pair p (p = 0 to 3)
 + p
 0x100000     lane tables         proc    RW g     lane ``n`` table ``t`` word ``w`` at

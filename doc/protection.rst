@@ -15,15 +15,31 @@ is a ``tmr_reg``. It holds three copies (``copy_a``, ``copy_b`` and
 all three on every cycle unless written. An upset copy is therefore repaired
 on the next edge, and the mismatch flag is high for exactly that cycle. Each
 domain adds its flags up every cycle in a pipelined population count, so two
-upsets in neighbouring cycles or in two registers count as two.
+upsets in neighbouring cycles or in two registers count as two. Every
+register keeps its own flag on the way to the count, and each counter's own
+flag is one of its inputs, so an upset in a counter's copies is counted too.
+The register map gathers the low bytes of every domain's counts into the
+ctrl counters (see the register map design note).
 
-The copies sit in kept hierarchy so that synthesis cannot merge them, and
-``scripts/check_tmr.py`` confirms on the netlist that every group still has
-three distinct flip-flops per bit and three voters. At place and route, the
-pre-place script ``flow/pnr/tmr_regions.py`` keeps copies A, B and C in three
+Synthesis merges the three voters of a bit into one shared majority, so the
+netlist holds three flip-flops and one voter per bit (the README's known
+issues). ``scripts/tmr_copies.py`` lists the copy flip-flops from their
+output nets before placement and fails when a register lacks a copy or when
+one carry chain drives several copies, because nextpnr packs such flip-flops
+into the chain's slices and the chain could then be placed in no region.
+
+The copy flip-flops carry keep attributes so that synthesis cannot merge
+them, and ``scripts/check_tmr.py`` confirms on the netlist that every group
+has three distinct flip-flops per bit (its strict mode also asks for three
+voters, which fails). At place and route, the pre-place script
+``flow/pnr/tmr_regions.py`` keeps copies A, B and C in three
 disjoint regions made of interleaved column stripes, four columns wide with
 one empty column between stripes, so no two copies of a register share a
 column while all three stay within a few tiles of each other.
+
+The library cells carry an ``UPSET_INJECTION`` hook for simulation only,
+which flips one bit of one copy, synchronizer stage or RAM word on request.
+The proc-core testbench uses it for the 20,000-upset run (runs/upsets.md).
 
 Each copy takes its reset from its own synchronizer (``tmr_reset_sync``), so
 an upset in one synchronizer resets one copy and the voters restore it.
@@ -48,6 +64,12 @@ Lanes                     peak, lane-bus and fit step counters, the
 Decision unit             frame collection state, scrub agent address
 Tick unit                 tick phase, frame number, slot phase and lock,
                           output enable, L, accept latency
+Readout unit              builder, accept queue, ring write, FIFO
+                          pointers, clear and drain state, sender, epoch
+MAC                       receive, register master and transmit state,
+                          buffer slot flags, addresses, event counter
+Register map              access phase, board number, run state,
+                          counters, bridge flags, link mask force
 Control                   watchdog state, qualification and activity
                           counters, scrub divider and pass timer,
                           relock count

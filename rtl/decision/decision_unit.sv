@@ -28,6 +28,14 @@ module decision_unit
   output logic [11:0]            decision_frame,
   output logic [7:0]             decision,
 
+  input  logic                   host_request = 1'b0,
+  input  logic                   host_write = 1'b0,
+  input  logic [3:0]             host_address = '0,
+  input  logic [31:0]            host_write_data = '0,
+  output logic                   host_done,
+  output logic [31:0]            host_read_data,
+  output logic                   host_uncorrectable,
+
   input  logic                   scrub_step,
   output logic                   scrub_corrected,
   output logic                   scrub_uncorrectable,
@@ -169,6 +177,13 @@ module decision_unit
     .reset_vote,
     .frame_cycle,
     .cuts,
+    .host_request,
+    .host_write,
+    .host_address,
+    .host_write_data,
+    .host_done,
+    .host_read_data,
+    .host_uncorrectable,
     .scrub_step,
     .scrub_corrected,
     .scrub_uncorrectable,
@@ -259,7 +274,7 @@ module decision_unit
   initial begin
     assert (SETTLE_FRAMES >= 2 && SETTLE_FRAMES <= 15)
       else $fatal(1, "decision_unit: SETTLE_FRAMES must be 2 to 15");
-    assert ($bits(cut_set_t) <= 58)
+    assert ($bits(cut_set_t) > 32 && $bits(cut_set_t) <= 64)
       else $fatal(1, "decision_unit: a cut set must fit two RAM words");
   end
 `endif

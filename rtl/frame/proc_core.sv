@@ -36,11 +36,31 @@ module proc_core
   input  logic [N_LINKS-1:0][1:0] read_uncorrectable,
 
   input  logic [N_LINKS-1:0]      link_mask_force,
+  output logic [N_LINKS-1:0]      masked_frame,
+
+  // host access to the cut sets
+  input  logic                    cut_request,
+  input  logic                    cut_write,
+  input  logic [3:0]              cut_address,
+  input  logic [31:0]             cut_write_data,
+  output logic                    cut_done,
+  output logic [31:0]             cut_read_data,
+  output logic                    cut_uncorrectable,
 
   // decision buffer write
   output logic                    decision_write,
   output logic [11:0]             decision_frame,
   output logic [7:0]              decision,
+
+  // latency ring taps
+  output logic                    segment_valid,
+  output logic [3:0]              segment_index,
+  output logic [11:0]             segment_frame,
+  output link_segment_t [N_LINKS-1:0][1:0] segments,
+  output logic [N_LINKS-1:0]      segment_link_good,
+  output logic [N_LANES-1:0]      lane_track_valid,
+  output track_t [N_LANES-1:0]    lane_track,
+  output logic [11:0]             track_frame,
 
   // scrub schedule and counts
   input  logic                    scrub_step,
@@ -60,7 +80,7 @@ module proc_core
   logic        frame_parity;
   logic [11:0] frame_number;
   logic        running;
-  logic [4:0]  sequencer_mismatch;
+  logic [7:0]  sequencer_mismatch;
 
   proc_sequencer sequencer (
     .clk               (clk),
@@ -294,8 +314,19 @@ module proc_core
     .scrub_uncorrectable (decision_scrub_uncorrectable),
     .scrub_pass_done     (decision_scrub_pass_done),
     .read_uncorrectable  (decision_read_uncorrectable),
-    .mismatch            (decision_mismatch)
+    .mismatch            (decision_mismatch),
+    .host_request        (cut_request),
+    .host_write          (cut_write),
+    .host_address        (cut_address),
+    .host_write_data     (cut_write_data),
+    .host_done           (cut_done),
+    .host_read_data      (cut_read_data),
+    .host_uncorrectable  (cut_uncorrectable)
   );
+
+  // one pulse per masked link and frame, for the masked-frame counters
+  always_ff @(posedge clk)
+    masked_frame <= frame_cycle == 5'd1 && running ? copied_mask : '0;
 
   // The decision unit writes a byte for every window, so the write of a frame
   // that was not copied whole after the last reset is dropped here. The flag
@@ -319,8 +350,22 @@ module proc_core
 
   assign decision_write = decision_ready && complete_write;
 
+  // latency ring taps
+  // The frame copy ends inside the frame it starts in, so the bus frame
+  // number plus one names the frame being copied in every copy cycle.
+  assign segment_valid     = copy_valid;
+  assign segment_index     = copy_superlayer;
+  assign segment_frame     = frame_number + 12'd1;
+  assign segments          = read_segments;
+  assign segment_link_good = read_slot_good & ~link_mask_force;
+  assign lane_track_valid  = track_valid;
+  assign lane_track        = track;
+  assign track_frame       = delivery_frame;
+
   // upset and correction counts
-  localparam int FLAGS = 5 + 1 + N_ENGINES * 35 + N_LANES * 10 + 3;
+  // The counter's own flag is one of its inputs, so an upset in its copies
+  // is counted too.
+  localparam int FLAGS = 1 + 8 + 1 + N_ENGINES * 35 + N_LANES * 10 + 3;
 
   logic upset_seen;
 
@@ -328,7 +373,8 @@ module proc_core
     .clk      (clk),
     .reset    (reset),
     .clear    (1'b0),
-    .flags    ({sequencer_mismatch, hold_mismatch, engine_mismatch, lane_mismatch, decision_mismatch}),
+    .flags    ({upset_seen, sequencer_mismatch, hold_mismatch, engine_mismatch, lane_mismatch,
+                decision_mismatch}),
     .count    (upset_count),
     .mismatch (upset_seen)
   );

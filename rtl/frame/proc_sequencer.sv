@@ -27,7 +27,7 @@ module proc_sequencer
   output logic        aligned,
   output logic        running,
   output logic        realign,
-  output logic [4:0]  mismatch
+  output logic [7:0]  mismatch
 );
 
   logic toggle_sync;
@@ -160,6 +160,8 @@ module proc_sequencer
     .mismatch     (realign_mismatch)
   );
 
-  assign mismatch[3] = |{pipe_mismatch, realign_mismatch};
+  // one flag per register, so two upsets in one cycle count as two
+  assign mismatch[3]   = realign_mismatch;
+  assign mismatch[7:5] = pipe_mismatch;
 
 endmodule

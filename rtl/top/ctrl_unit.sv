@@ -29,7 +29,8 @@ module ctrl_unit #(
   output logic        scrub_late,
   output logic [15:0] relock_count,
   output logic [19:0] scrub_pass_time,
-  output logic [7:0]  mismatch
+  output logic [7:0]  mismatch,
+  output logic [2:0]  reset_copy
 );
 
   // power-on reset, from the configuration values of the counter
@@ -52,6 +53,8 @@ module ctrl_unit #(
     .reset_copy    (reset),
     .reset_voted   (reset_voted)
   );
+
+  assign reset_copy = reset;
 
   // reference activity
   logic locked_sync;

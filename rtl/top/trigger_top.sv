@@ -5,9 +5,10 @@
 // checks its frames and writes them into its ring. The proc core reads the
 // rings, finds, fits and decides, and the tick unit launches the decision
 // bits at the fixed latency. The control unit supervises the reference and
-// releases the domain resets. The event builder, the MAC with the register
-// bus, and the spy memories are not part of this image yet, so the RGMII port
-// is held idle.
+// releases the domain resets. The readout unit keeps every frame for 64 frames
+// and builds the accepted ones into events, which the MAC sends as UDP
+// datagrams. Register requests arrive on the same port and reach every domain
+// through the register map's bridges.
 module trigger_top
   import trigger_pkg::*;
 #(
@@ -98,6 +99,7 @@ module trigger_top
   logic [15:0] relock_count;
   logic [19:0] scrub_pass_time;
   logic [7:0]  ctrl_mismatch;
+  logic [2:0]  ctrl_reset;
   logic        frame_toggle;
   logic [11:0] tick_frame_number;
 
@@ -114,7 +116,8 @@ module trigger_top
     .scrub_late        (scrub_late),
     .relock_count      (relock_count),
     .scrub_pass_time   (scrub_pass_time),
-    .mismatch          (ctrl_mismatch)
+    .mismatch          (ctrl_mismatch),
+    .reset_copy        (ctrl_reset)
   );
 
   // proc resets, also used by the ring read ports
@@ -132,6 +135,11 @@ module trigger_top
   logic [3:0]              read_pair;
   logic [N_LINKS-1:0]      link_trained;
   logic [N_LINKS-1:0]      link_live;
+  logic [N_LINKS-1:0][3:0][6:0] link_taps;
+  logic [N_LINKS-1:0][7:0]  link_retrain_count;
+  logic [N_LINKS-1:0][15:0] link_bad_frames;
+  localparam int LINK_FLAGS = link_pkg::RECEIVER_UPSETS + link_pkg::RING_UPSETS;
+  logic [N_LINKS-1:0][LINK_FLAGS-1:0] link_upset;
 
   for (genvar link = 0; link < N_LINKS; link++) begin : g_link
     // links 0 to 2 on the left banks, 3 to 5 on the right
@@ -150,10 +158,10 @@ module trigger_top
       .frame_number       (tick_frame_number),
       .trained            (link_trained[link]),
       .live               (link_live[link]),
-      .taps               (),
-      .retrain_count      (),
-      .bad_frames         (),
-      .upset              (),
+      .taps               (link_taps[link]),
+      .retrain_count      (link_retrain_count[link]),
+      .bad_frames         (link_bad_frames[link]),
+      .upset              (link_upset[link]),
       .proc_clk           (proc_clk),
       .proc_reset         (proc_reset_voted),
       .read_enable        (read_enable),
@@ -180,6 +188,23 @@ module trigger_top
   logic [15:0] ram_uncorrectable_count;
   logic        proc_aligned;
   logic        proc_realign;
+  logic [N_LINKS-1:0] link_mask_force;
+  logic [N_LINKS-1:0] masked_frame;
+  logic        cut_request;
+  logic        cut_write;
+  logic [3:0]  cut_address;
+  logic [31:0] cut_write_data;
+  logic        cut_done;
+  logic [31:0] cut_read_data;
+  logic        cut_uncorrectable;
+  logic        segment_valid;
+  logic [3:0]  segment_index;
+  logic [11:0] segment_frame;
+  link_segment_t [N_LINKS-1:0][1:0] segments;
+  logic [N_LINKS-1:0] segment_link_good;
+  logic [N_LANES-1:0] lane_track_valid;
+  track_t [N_LANES-1:0] lane_track;
+  logic [11:0] track_frame;
 
   tmr_reset_sync proc_reset_sync (
     .clk           (proc_clk),
@@ -215,7 +240,23 @@ module trigger_top
     .read_slot_good          (read_slot_good),
     .read_corrected          (read_corrected),
     .read_uncorrectable      (read_uncorrectable),
-    .link_mask_force         ('0),
+    .link_mask_force         (link_mask_force),
+    .masked_frame            (masked_frame),
+    .cut_request             (cut_request),
+    .cut_write               (cut_write),
+    .cut_address             (cut_address),
+    .cut_write_data          (cut_write_data),
+    .cut_done                (cut_done),
+    .cut_read_data           (cut_read_data),
+    .cut_uncorrectable       (cut_uncorrectable),
+    .segment_valid           (segment_valid),
+    .segment_index           (segment_index),
+    .segment_frame           (segment_frame),
+    .segments                (segments),
+    .segment_link_good       (segment_link_good),
+    .lane_track_valid        (lane_track_valid),
+    .lane_track              (lane_track),
+    .track_frame             (track_frame),
     .decision_write          (decision_write),
     .decision_frame          (decision_frame),
     .decision                (decision_byte),
@@ -239,6 +280,15 @@ module trigger_top
   logic [3:0]  decision_bits;
   logic        output_enable;
   logic [8:0]  tick_mismatch;
+  logic        accept;
+  logic [11:0] accept_frame;
+  logic        reset_command;
+  logic        tick_request;
+  logic        tick_write;
+  logic [1:0]  tick_address;
+  logic [31:0] tick_write_data;
+  logic        tick_done;
+  logic [31:0] tick_read_data;
 
   tmr_reset_sync tick_reset_sync (
     .clk           (tick_clk),
@@ -272,10 +322,10 @@ module trigger_top
     .tick_phase          (),
     .frame_number        (tick_frame_number),
     .frame_toggle        (frame_toggle),
-    .accept              (),
-    .accept_frame        (),
+    .accept              (accept),
+    .accept_frame        (accept_frame),
     .resync              (),
-    .reset_command       (),
+    .reset_command       (reset_command),
     .slot_locked         (),
     .enable_request      (enable_request),
     .output_enable       (output_enable),
@@ -285,12 +335,12 @@ module trigger_top
     .buffer_hit          (buffer_hit),
     .buffer_bits         (buffer_decision[3:0]),
     .decision_out        (decision_bits),
-    .register_request    (1'b0),
-    .register_write      (1'b0),
-    .register_address    (2'd0),
-    .register_write_data (32'd0),
-    .register_done       (),
-    .register_read_data  (),
+    .register_request    (tick_request),
+    .register_write      (tick_write),
+    .register_address    (tick_address),
+    .register_write_data (tick_write_data),
+    .register_done       (tick_done),
+    .register_read_data  (tick_read_data),
     .mismatch            (tick_mismatch)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -299,17 +349,412 @@ module trigger_top
   // tick reset, which the watchdog asserts when the reference stops.
   assign decision_tx = decision_bits;
 
-  // Ethernet port held idle
+  // readout, register and Ethernet domain resets
+  logic [2:0] eth_tx_reset;
+  logic       eth_tx_reset_voted;
+  logic [2:0] eth_rx_reset;
+  logic       eth_rx_reset_voted;
+
+  tmr_reset_sync eth_tx_reset_sync (
+    .clk           (eth_tx_clk),
+    .reset_request (!eth_pll_locked),
+    .reset_copy    (eth_tx_reset),
+    .reset_voted   (eth_tx_reset_voted)
+  );
+
+  // The PHY is released with the local PLL, so its receive clock starts then.
+  tmr_reset_sync eth_rx_reset_sync (
+    .clk           (eth_rx_clk),
+    .reset_request (!eth_pll_locked),
+    .reset_copy    (eth_rx_reset),
+    .reset_voted   (eth_rx_reset_voted)
+  );
+
+  // board number, a steady configuration level crossing into proc
+  logic [2:0] board_number;
+  logic [2:0] board_number_proc;
+
+  tmr_sync #(.STAGES(2), .WIDTH(3)) board_number_sync (
+    .clk      (proc_clk),
+    .data_in  (board_number),
+    .data_out (board_number_proc)
+  );
+
+  // latency ring and event builder
+  logic        event_valid;
+  logic [63:0] event_data;
+  logic        event_last;
+  logic        event_ready;
+  logic        readout_corrected;
+  logic        readout_uncorrectable;
+  logic        event_dropped;
+  logic [7:0]  readout_mismatch;
+
+  readout_unit readout (
+    .clk_proc          (proc_clk),
+    .reset_proc        (proc_reset),
+    .board_number      ({5'd0, board_number_proc}),
+    .segment_valid     (segment_valid),
+    .segment_index     (segment_index),
+    .segment_frame     (segment_frame),
+    .segments          (segments),
+    .segment_link_good (segment_link_good),
+    .track_valid       (lane_track_valid),
+    .track             (lane_track),
+    .track_frame       (track_frame),
+    .decision_write    (decision_write),
+    .decision_frame    (decision_frame),
+    .decision          (decision_byte),
+    .clk_tick          (tick_clk),
+    .reset_tick        (tick_reset),
+    .accept            (accept),
+    .accept_frame      (accept_frame),
+    .reset_command     (reset_command),
+    .clk_eth           (eth_tx_clk),
+    .reset_eth         (eth_tx_reset),
+    .event_valid       (event_valid),
+    .event_data        (event_data),
+    .event_last        (event_last),
+    .event_ready       (event_ready),
+    .ram_corrected     (readout_corrected),
+    .ram_uncorrectable (readout_uncorrectable),
+    .event_dropped     (event_dropped),
+    .mismatch          (readout_mismatch)
+  );
+
+  // proc registers and counts
+  logic        proc_request;
+  logic        proc_write;
+  logic [20:0] proc_address;
+  logic [31:0] proc_write_data;
+  logic        proc_done;
+  logic [2:0]  proc_status;
+  logic [31:0] proc_read_data;
+  logic [7:0]  proc_registers_mismatch;
+  logic [1:0]  map_proc_mismatch;
+
+  proc_registers proc_targets (
+    .clk               (proc_clk),
+    .reset             (proc_reset),
+    .request           (proc_request),
+    .write             (proc_write),
+    .address           (proc_address),
+    .write_data        (proc_write_data),
+    .done              (proc_done),
+    .status            (proc_status),
+    .read_data         (proc_read_data),
+    .link_mask_force   (link_mask_force),
+    .masked_frame      (masked_frame),
+    .cut_request       (cut_request),
+    .cut_write         (cut_write),
+    .cut_address       (cut_address),
+    .cut_write_data    (cut_write_data),
+    .cut_done          (cut_done),
+    .cut_read_data     (cut_read_data),
+    .cut_uncorrectable (cut_uncorrectable),
+    .mismatch          (proc_registers_mismatch)
+  );
+
+  // Units outside the proc core count into a second counter; the register
+  // map takes the sum of the low bytes as the domain's running count.
+  logic [7:0] proc_outer_upsets;
+  logic       proc_outer_seen;
+  logic [7:0] readout_corrected_count;
+  logic [7:0] readout_uncorrectable_count;
+
+  mismatch_counter #(.FLAGS(19), .COUNT_WIDTH(8)) proc_outer_counter (
+    .clk      (proc_clk),
+    .reset    (proc_reset),
+    .clear    (1'b0),
+    .flags    ({proc_outer_seen, readout_mismatch, proc_registers_mismatch, map_proc_mismatch}),
+    .count    (proc_outer_upsets),
+    .mismatch (proc_outer_seen)
+  );
+
+  always_ff @(posedge proc_clk) begin
+    if (proc_reset_voted) begin
+      readout_corrected_count     <= '0;
+      readout_uncorrectable_count <= '0;
+    end else begin
+      readout_corrected_count     <= readout_corrected_count + 8'(readout_corrected);
+      readout_uncorrectable_count <= readout_uncorrectable_count + 8'(readout_uncorrectable);
+    end
+  end
+
+  // link status registers and counts, one target per side
+  logic [1:0]       link_side_request;
+  logic [1:0][4:0]  link_side_address;
+  logic [1:0]       link_side_done;
+  logic [1:0][2:0]  link_side_status;
+  logic [1:0][31:0] link_side_read_data;
+  logic [1:0][7:0]  link_side_upsets;
+  logic [1:0][1:0]  map_link_mismatch;
+  logic [1:0][2:0]  link_side_reset;
+  logic [1:0]       link_side_reset_voted;
+
+  for (genvar side = 0; side < 2; side++) begin : g_link_side
+    logic side_clk;
+    logic registers_mismatch;
+    logic counter_seen;
+
+    assign side_clk = side == 0 ? link_clk_left : link_clk_right;
+
+    tmr_reset_sync reset_sync (
+      .clk           (side_clk),
+      .reset_request (link_reset),
+      .reset_copy    (link_side_reset[side]),
+      .reset_voted   (link_side_reset_voted[side])
+    );
+
+    link_registers targets (
+      .request       (link_side_request[side]),
+      .address       (link_side_address[side]),
+      .done          (link_side_done[side]),
+      .status        (link_side_status[side]),
+      .read_data     (link_side_read_data[side]),
+      .trained       (link_trained[3 * side +: 3]),
+      .retrain_count (link_retrain_count[3 * side +: 3]),
+      .bad_frames    (link_bad_frames[3 * side +: 3]),
+      .taps          (link_taps[3 * side +: 3]),
+      .mismatch      (registers_mismatch)
+    );
+
+    mismatch_counter #(.FLAGS(3 * LINK_FLAGS + 4), .COUNT_WIDTH(8)) upsets (
+      .clk      (side_clk),
+      .reset    (link_side_reset[side]),
+      .clear    (1'b0),
+      .flags    ({counter_seen, registers_mismatch, map_link_mismatch[side], link_upset[3 * side +: 3]}),
+      .count    (link_side_upsets[side]),
+      .mismatch (counter_seen)
+    );
+  end
+
+  // tick counts
+  logic [1:0] map_tick_mismatch;
+  logic [7:0] tick_upsets;
+  logic       tick_counter_seen;
+
+  mismatch_counter #(.FLAGS(12), .COUNT_WIDTH(8)) tick_counter (
+    .clk      (tick_clk),
+    .reset    (tick_reset),
+    .clear    (1'b0),
+    .flags    ({tick_counter_seen, map_tick_mismatch, tick_mismatch}),
+    .count    (tick_upsets),
+    .mismatch (tick_counter_seen)
+  );
+
+  // MAC, register master and readout datagrams
+  logic [7:0]  tx_data;
+  logic        tx_enable;
+  logic        tx_error;
+  logic [7:0]  rx_data;
+  logic        rx_valid;
+  logic        rx_error;
+  logic        bus_request;
+  logic        bus_write;
+  logic [23:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic        bus_done;
+  logic [2:0]  bus_status;
+  logic [31:0] bus_read_data;
+  logic        eth_request;
+  logic        eth_write;
+  logic [2:0]  eth_address;
+  logic [31:0] eth_write_data;
+  logic        eth_done;
+  logic [2:0]  eth_status;
+  logic [31:0] eth_read_data;
+  logic        mac_corrected;
+  logic        mac_uncorrectable;
+  logic        rx_frame_bad;
+  logic        request_dropped;
+  logic [7:0]  mac_mismatch;
+
+  // The accept line's reset command also restarts the readout event count.
+  logic counter_clear;
+
+  pulse_sync counter_clear_crossing (
+    .clk_source      (tick_clk),
+    .pulse_in        (reset_command),
+    .clk_destination (eth_tx_clk),
+    .pulse_out       (counter_clear)
+  );
+
+  mac_unit mac (
+    .clk_rx            (eth_rx_clk),
+    .reset_rx          (eth_rx_reset),
+    .rx_data           (rx_data),
+    .rx_valid          (rx_valid),
+    .rx_error          (rx_error),
+    .clk_tx            (eth_tx_clk),
+    .reset_tx          (eth_tx_reset),
+    .tx_data           (tx_data),
+    .tx_enable         (tx_enable),
+    .tx_error          (tx_error),
+    .event_valid       (event_valid),
+    .event_data        (event_data),
+    .event_last        (event_last),
+    .event_ready       (event_ready),
+    .counter_clear     (counter_clear),
+    .clk_ctrl          (ctrl_clk),
+    .reset_ctrl        (ctrl_reset),
+    .bus_request       (bus_request),
+    .bus_write         (bus_write),
+    .bus_address       (bus_address),
+    .bus_write_data    (bus_write_data),
+    .bus_done          (bus_done),
+    .bus_status        (bus_status),
+    .bus_read_data     (bus_read_data),
+    .reg_request       (eth_request),
+    .reg_write         (eth_write),
+    .reg_address       (eth_address),
+    .reg_write_data    (eth_write_data),
+    .reg_done          (eth_done),
+    .reg_status        (eth_status),
+    .reg_read_data     (eth_read_data),
+    .rx_frame_bad      (rx_frame_bad),
+    .request_dropped   (request_dropped),
+    .ram_corrected     (mac_corrected),
+    .ram_uncorrectable (mac_uncorrectable),
+    .mismatch          (mac_mismatch)
+  );
+
+  // eth_tx and eth_rx counts; the MAC's flags are 1-0 receive, 3-2 register
+  // master (ctrl) and 7-4 transmit
+  logic [1:0] map_eth_mismatch;
+  logic       map_eth_rx_mismatch;
+  logic [7:0] eth_tx_upsets;
+  logic       eth_tx_counter_seen;
+  logic [7:0] eth_rx_upsets;
+  logic       eth_rx_counter_seen;
+  logic [7:0] eth_corrected_count;
+  logic [7:0] eth_uncorrectable_count;
+
+  mismatch_counter #(.FLAGS(7), .COUNT_WIDTH(8)) eth_tx_counter (
+    .clk      (eth_tx_clk),
+    .reset    (eth_tx_reset),
+    .clear    (1'b0),
+    .flags    ({eth_tx_counter_seen, map_eth_mismatch, mac_mismatch[7:4]}),
+    .count    (eth_tx_upsets),
+    .mismatch (eth_tx_counter_seen)
+  );
+
+  always_ff @(posedge eth_tx_clk or posedge eth_tx_reset_voted) begin
+    if (eth_tx_reset_voted) begin
+      eth_corrected_count     <= '0;
+      eth_uncorrectable_count <= '0;
+    end else begin
+      eth_corrected_count     <= eth_corrected_count + 8'(mac_corrected);
+      eth_uncorrectable_count <= eth_uncorrectable_count + 8'(mac_uncorrectable);
+    end
+  end
+
+  mismatch_counter #(.FLAGS(4), .COUNT_WIDTH(8)) eth_rx_counter (
+    .clk      (eth_rx_clk),
+    .reset    (eth_rx_reset),
+    .clear    (1'b0),
+    .flags    ({eth_rx_counter_seen, map_eth_rx_mismatch, mac_mismatch[1:0]}),
+    .count    (eth_rx_upsets),
+    .mismatch (eth_rx_counter_seen)
+  );
+
+  // register map
+  logic running;
+  logic map_mismatch;
+
+  register_map registers (
+    .clk                      (ctrl_clk),
+    .reset                    (ctrl_reset),
+    .bus_request              (bus_request),
+    .bus_write                (bus_write),
+    .bus_address              (bus_address),
+    .bus_write_data           (bus_write_data),
+    .bus_done                 (bus_done),
+    .bus_status               (bus_status),
+    .bus_read_data            (bus_read_data),
+    .board_number             (board_number),
+    .running                  (running),
+    .sys_pll_locked           (sys_pll_locked),
+    .eth_pll_locked           (eth_pll_locked),
+    .reference_present        (!pll_domains_reset),
+    .output_enable            (output_enable),
+    .link_trained             (link_trained),
+    .scrub_late               (scrub_late),
+    .scrub_pass_time          (scrub_pass_time),
+    .relock_count             (relock_count),
+    .ctrl_mismatch            ({6'd0, mac_mismatch[3:2], ctrl_mismatch}),
+    .mismatch                 (map_mismatch),
+    .clk_tick                 (tick_clk),
+    .tick_reset               (tick_reset_voted),
+    .tick_request             (tick_request),
+    .tick_write               (tick_write),
+    .tick_address             (tick_address),
+    .tick_write_data          (tick_write_data),
+    .tick_done                (tick_done),
+    .tick_read_data           (tick_read_data),
+    .tick_upset_count         (tick_upsets),
+    .tick_mismatch            (map_tick_mismatch),
+    .clk_proc                 (proc_clk),
+    .proc_reset               (proc_reset_voted),
+    .proc_request             (proc_request),
+    .proc_write               (proc_write),
+    .proc_address             (proc_address),
+    .proc_write_data          (proc_write_data),
+    .proc_done                (proc_done),
+    .proc_status              (proc_status),
+    .proc_read_data           (proc_read_data),
+    .proc_upset_count         (proc_upset_count[7:0] + proc_outer_upsets),
+    .proc_corrected_count     (ram_corrected_count[7:0] + readout_corrected_count),
+    .proc_uncorrectable_count (ram_uncorrectable_count[7:0] + readout_uncorrectable_count),
+    .proc_mismatch            (map_proc_mismatch),
+    .clk_link_left            (link_clk_left),
+    .link_left_reset          (link_side_reset_voted[0]),
+    .link_left_request        (link_side_request[0]),
+    .link_left_address        (link_side_address[0]),
+    .link_left_done           (link_side_done[0]),
+    .link_left_status         (link_side_status[0]),
+    .link_left_read_data      (link_side_read_data[0]),
+    .link_left_upset_count    (link_side_upsets[0]),
+    .link_left_mismatch       (map_link_mismatch[0]),
+    .clk_link_right           (link_clk_right),
+    .link_right_reset         (link_side_reset_voted[1]),
+    .link_right_request       (link_side_request[1]),
+    .link_right_address       (link_side_address[1]),
+    .link_right_done          (link_side_done[1]),
+    .link_right_status        (link_side_status[1]),
+    .link_right_read_data     (link_side_read_data[1]),
+    .link_right_upset_count   (link_side_upsets[1]),
+    .link_right_mismatch      (map_link_mismatch[1]),
+    .clk_eth_tx               (eth_tx_clk),
+    .eth_tx_reset             (eth_tx_reset_voted),
+    .eth_request              (eth_request),
+    .eth_write                (eth_write),
+    .eth_address              (eth_address),
+    .eth_write_data           (eth_write_data),
+    .eth_done                 (eth_done),
+    .eth_status               (eth_status),
+    .eth_read_data            (eth_read_data),
+    .eth_upset_count          (eth_tx_upsets),
+    .eth_corrected_count      (eth_corrected_count),
+    .eth_uncorrectable_count  (eth_uncorrectable_count),
+    .eth_mismatch             (map_eth_mismatch),
+    .clk_eth_rx               (eth_rx_clk),
+    .eth_rx_reset             (eth_rx_reset_voted),
+    .eth_rx_upset_count       (eth_rx_upsets),
+    .eth_rx_mismatch          (map_eth_rx_mismatch)
+  );
+
+  // Ethernet pads, MDIO idle on the PHY's strapped defaults
   rgmii_io ethernet (
     .eth_tx_clk      (eth_tx_clk),
     .eth_tx_clk90    (eth_tx_clk90),
     .eth_rx_clk      (eth_rx_clk),
-    .tx_data         (8'd0),
-    .tx_enable       (1'b0),
-    .tx_error        (1'b0),
-    .rx_data         (),
-    .rx_valid        (),
-    .rx_error        (),
+    .tx_data         (tx_data),
+    .tx_enable       (tx_enable),
+    .tx_error        (tx_error),
+    .rx_data         (rx_data),
+    .rx_valid        (rx_valid),
+    .rx_error        (rx_error),
     .mdc             (1'b0),
     .mdio_out        (1'b0),
     .mdio_drive      (1'b0),

@@ -17,20 +17,38 @@ FULL_MASKS ?= 10:1,40:4
 # of 2 puts the synchronized boundary in the first cycle after the release.
 RESETS ?= 90:95:2,150:156:2,240:244:9
 PLUSARGS ?=
+# Verilator jobs, 0 for one per core
+JOBS ?= 0
 
 # long run
 LONG_EVENTS ?= 10000
 LONG_MASKS ?= 30:0,31:4,75:5,120:2,121:3,180:1,4095:3,4096:0,9000:5
 LONG_RESETS ?= 5000:5006:2
 
+# upset injection: the long run, the CI run and the registers whose mismatch
+# flag does not reach upset_count (none since the counter counts its own copies)
+UPSETS ?= 20000
+CI_UPSETS ?= 400
+UPSET_SEED ?= 1
+UPSET_POSTAMBLE ?= 1200
+UNCOUNTED ?=
+
 SELF_TESTS := bad-peak bad-track bad-segment bad-window bad-phase bad-number bad-hidden-reset \
               bad-count bad-quiet bad-upset
+UPSET_SELF_TESTS := upsets-double upsets-skip-count upsets-skip-correction upsets-ram-double \
+                    upsets-uncounted
 
 CONSTANTS := $(GENERATED)/constants.json
 PACKAGE := $(GENERATED)/trigger_constants_pkg.sv
 SIM := $(BUILD)/obj/Vtb_proc
 CI_FRAMES := $(BUILD)/ci/frames.txt
 LONG_FRAMES := $(BUILD)/long/frames.txt
+UPSET_BUILD := $(ROOT)/build/tb_proc_upsets
+UPSET_SIM := $(UPSET_BUILD)/obj/Vtb_proc
+UPSET_FRAMES := $(UPSET_BUILD)/long/frames.txt
+# simulator and log folder of simulate and expect-fail
+RUN_SIM ?= $(SIM)
+RUN_DIR ?= $(BUILD)
 
 PACKAGES := $(PACKAGE) $(ROOT)/rtl/pkg/trigger_pkg.sv $(ROOT)/rtl/lib/secded_pkg.sv $(ROOT)/rtl/lane/lane_pkg.sv
 LIBRARY := $(addprefix $(ROOT)/rtl/lib/,mismatch_counter.sv ram_secded.sv table_bank_ram.sv table_bank.sv secded_decode.sv secded_encode.sv \
@@ -43,18 +61,24 @@ SOURCES = $(PACKAGES) $(LIBRARY) $(UNITS) $(HERE)/tb_proc.sv
 
 # Verilating eight engines takes about a minute and their C++ as long again at
 # -O1. The run-once code is compiled at -O0.
-VFLAGS := --binary --timing --assert -Wall -Wno-fatal -j 0 --timescale 1ps/1ps \
+VFLAGS = --binary --timing --assert -Wall -Wno-fatal -j $(JOBS) --timescale 1ps/1ps \
           --x-assign fast --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
           -GTABLE_DIRECTORY='"$(GENERATED)"' --top-module tb_proc $(HERE)/bench.vlt
 
-.PHONY: run long build vectors ci bad-input self-test expect-fail clean $(SELF_TESTS)
+.PHONY: run long build vectors ci bad-input self-test expect-fail clean $(SELF_TESTS) \
+        upsets upsets-registers upsets-pairs upsets-ci upsets-ci-registers upsets-build upsets-self-test \
+        $(UPSET_SELF_TESTS)
 
-# CI: the run, the bad input and the self-test of the other checks
-run: build $(CI_FRAMES)
+# CI: the run, the bad input, the self-test of the other checks and the
+# CI-sized upset runs with their self-test
+run: build upsets-build $(CI_FRAMES)
 	@failures=0; \
 	$(MAKE) --no-print-directory ci || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory bad-input || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory self-test || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory upsets-ci || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory upsets-ci-registers || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory upsets-self-test || failures=$$((failures + 1)); \
 	echo "proc bench: $$failures step(s) failed"; \
 	test $$failures -eq 0
 
@@ -74,7 +98,7 @@ $(CI_FRAMES): $(CONSTANTS) $(HERE)/frames.py
 	  --seed $(FULL_SEED) --kind mixed --full-occupancy --mask-links $(FULL_MASKS) --out $(BUILD)/ci/full
 	$(PYTHON) $(HERE)/frames.py join $@ $(BUILD)/ci/mixed/frames.txt $(BUILD)/ci/full/frames.txt
 
-$(LONG_FRAMES): $(CONSTANTS)
+$(LONG_FRAMES) $(UPSET_FRAMES): $(CONSTANTS)
 	mkdir -p $(dir $@)
 	cd $(ROOT) && $(PYTHON) -m model.vectors --constants $(CONSTANTS) --events $(LONG_EVENTS) \
 	  --seed $(SEED) --kind mixed --mask-links $(LONG_MASKS) --out $(dir $@)
@@ -94,21 +118,33 @@ $(SIM): $(SOURCES) $(HERE)/bench.vlt
 	echo "build time $$(( $$(date +%s) - start )) s"
 	grep -c '%Warning' $(BUILD)/build.log | xargs echo "verilator warnings:"
 
+# The same bench with the library's upset hooks, in a build of its own
+upsets-build: $(UPSET_SIM)
+
+$(UPSET_SIM): $(SOURCES) $(HERE)/bench.vlt $(HERE)/upset_registry.cpp
+	mkdir -p $(UPSET_BUILD)
+	@start=$$(date +%s); \
+	$(VERILATOR) $(VFLAGS) +define+UPSET_INJECTION -Mdir $(UPSET_BUILD)/obj $(SOURCES) \
+	  $(HERE)/upset_registry.cpp > $(UPSET_BUILD)/build.log 2>&1 \
+	  || { tail -n 40 $(UPSET_BUILD)/build.log; exit 1; }; \
+	echo "build time $$(( $$(date +%s) - start )) s"
+	grep -c '%Warning' $(UPSET_BUILD)/build.log | xargs echo "verilator warnings:"
+
 # One run: NAME, FRAMES, RUN_PLUSARGS. The step fails on a non-zero exit, a
 # missing or failing summary line, or any simulator error in the log.
 simulate:
 	@start=$$(date +%s.%N); \
-	$(SIM) +frames=$(FRAMES) +verilator+seed+$(SEED) +verilator+rand+reset+2 +verilator+error+limit+1000000 \
+	$(RUN_SIM) +frames=$(FRAMES) +verilator+seed+$(SEED) +verilator+rand+reset+2 +verilator+error+limit+1000000 \
 	  $(RUN_PLUSARGS) \
-	  > $(BUILD)/$(NAME).log 2>&1; status=$$?; end=$$(date +%s.%N); \
-	grep -E '^(FAIL|further|%Error|%Warning)|^     (expected|got)' $(BUILD)/$(NAME).log | head -n 60; \
-	echo "simulator errors and warnings: $$(grep -cE '^%(Error|Warning)' $(BUILD)/$(NAME).log)"; \
-	grep -E '^(reset |ring reads|bus passes|first finder|peak|A10|A7|tracks|model frames|idle frames|frames not|decisions missing|decision written|quiet|other checks|simulated)' \
-	  $(BUILD)/$(NAME).log; \
+	  > $(RUN_DIR)/$(NAME).log 2>&1; status=$$?; end=$$(date +%s.%N); \
+	grep -E '^(FAIL|further|%Error|%Warning)|^     (expected|got)' $(RUN_DIR)/$(NAME).log | head -n 60; \
+	echo "simulator errors and warnings: $$(grep -cE '^%(Error|Warning)' $(RUN_DIR)/$(NAME).log)"; \
+	grep -E '^(reset |ring reads|bus passes|first finder|peak|A10|A7|tracks|model frames|idle frames|frames not|decisions missing|decision written|quiet|other checks|simulated|upset)' \
+	  $(RUN_DIR)/$(NAME).log; \
 	awk -v s=$$start -v e=$$end 'BEGIN { printf "wall time %.1f s\n", e - s }'; \
-	echo "$(NAME): $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/$(NAME).log || echo 'no summary line')"; \
-	test $$status -eq 0 && grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(BUILD)/$(NAME).log \
-	  && ! grep -qE '^%(Error|Warning)' $(BUILD)/$(NAME).log
+	echo "$(NAME): $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RUN_DIR)/$(NAME).log || echo 'no summary line')"; \
+	test $$status -eq 0 && grep -qE '^[1-9][0-9]* passed, 0 failed$$' $(RUN_DIR)/$(NAME).log \
+	  && ! grep -qE '^%(Error|Warning)' $(RUN_DIR)/$(NAME).log
 
 ci: build $(CI_FRAMES)
 	$(MAKE) --no-print-directory simulate NAME=ci FRAMES=$(CI_FRAMES) \
@@ -148,11 +184,11 @@ self-test: build $(CI_FRAMES)
 
 # NAME, FRAMES, RUN_PLUSARGS and EXPECT, the text of the FAIL line looked for
 expect-fail:
-	@$(SIM) +frames=$(FRAMES) +verilator+seed+$(SEED) +verilator+rand+reset+2 +verilator+error+limit+1000000 \
-	  $(RUN_PLUSARGS) > $(BUILD)/$(NAME).log 2>&1; status=$$?; \
-	line=$$(grep '^FAIL' $(BUILD)/$(NAME).log | grep -m1 -F -- "$(EXPECT)"); \
+	@$(RUN_SIM) +frames=$(FRAMES) +verilator+seed+$(SEED) +verilator+rand+reset+2 +verilator+error+limit+1000000 \
+	  $(RUN_PLUSARGS) > $(RUN_DIR)/$(NAME).log 2>&1; status=$$?; \
+	line=$$(grep '^FAIL' $(RUN_DIR)/$(NAME).log | grep -m1 -F -- "$(EXPECT)"); \
 	if test $$status -ne 0 && test -n "$$line"; then \
-	  echo "$(NAME): caught, $$(grep -c '^FAIL' $(BUILD)/$(NAME).log) FAIL lines, first wanted: $$(echo "$$line" | cut -c1-110)"; \
+	  echo "$(NAME): caught, $$(grep -c '^FAIL' $(RUN_DIR)/$(NAME).log) FAIL lines, first wanted: $$(echo "$$line" | cut -c1-110)"; \
 	else \
 	  echo "$(NAME): not caught (exit status $$status)"; exit 1; \
 	fi
@@ -211,5 +247,69 @@ bad-upset: build $(CI_FRAMES)
 	@$(MAKE) --no-print-directory expect-fail NAME=bad_upset FRAMES=$(CI_FRAMES) \
 	  RUN_PLUSARGS="+resets=90:95:2:1" EXPECT="upset_count"
 
+# Upsets spread over the long run and over the CI run, drawn from every
+# protected bit or from the register and synchronizer copies alone (kinds 7).
+# The postamble gives the scrub agents time for a full pass after the last
+# upset.
+UPSET_RUN = $(MAKE) --no-print-directory simulate RUN_SIM=$(UPSET_SIM) RUN_DIR=$(UPSET_BUILD)
+UPSET_OPTIONS = +upset_seed=$(UPSET_SEED) +postamble=$(UPSET_POSTAMBLE) +uncounted=$(UNCOUNTED) $(PLUSARGS)
+
+upsets: upsets-build $(UPSET_FRAMES)
+	$(UPSET_RUN) NAME=upsets FRAMES=$(UPSET_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(LONG_RESETS) +max_report=100 +upsets=$(UPSETS) $(UPSET_OPTIONS)"
+
+upsets-registers: upsets-build $(UPSET_FRAMES)
+	$(UPSET_RUN) NAME=upsets_registers FRAMES=$(UPSET_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(LONG_RESETS) +max_report=100 +upsets=$(UPSETS) +upset_kinds=7 $(UPSET_OPTIONS)"
+
+# Two register upsets in every upset cycle, each in a register of its own
+upsets-pairs: upsets-build $(UPSET_FRAMES)
+	$(UPSET_RUN) NAME=upsets_pairs FRAMES=$(UPSET_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(LONG_RESETS) +max_report=100 +upsets=$(UPSETS) +upset_kinds=7 +upset_burst=2 \
+	  $(UPSET_OPTIONS)"
+
+upsets-ci: upsets-build $(CI_FRAMES)
+	$(UPSET_RUN) NAME=upsets_ci FRAMES=$(CI_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=$(CI_UPSETS) $(UPSET_OPTIONS)"
+
+upsets-ci-registers: upsets-build $(CI_FRAMES)
+	$(UPSET_RUN) NAME=upsets_ci_registers FRAMES=$(CI_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=$(CI_UPSETS) +upset_kinds=7 $(UPSET_OPTIONS)"
+
+upsets-self-test: upsets-build $(CI_FRAMES)
+	@failures=0; \
+	for case in $(UPSET_SELF_TESTS); do \
+	  $(MAKE) --no-print-directory $$case || failures=$$((failures + 1)); \
+	done; \
+	echo "proc bench upset self-test: $$failures of $(words $(UPSET_SELF_TESTS)) case(s) not caught"; \
+	test $$failures -eq 0
+
+UPSET_EXPECT = $(MAKE) --no-print-directory expect-fail RUN_SIM=$(UPSET_SIM) RUN_DIR=$(UPSET_BUILD) FRAMES=$(CI_FRAMES)
+
+# two copies of the frame cycle register struck at once, which the vote can't mask
+upsets-double: upsets-build $(CI_FRAMES)
+	@$(UPSET_EXPECT) NAME=upsets_double EXPECT="the proc sequencer realigned" \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=3 +upset_filter=sequencer.cycle_register +upset_copies=2"
+
+# one engine copy upset left out of the expected count
+upsets-skip-count: upsets-build $(CI_FRAMES)
+	@$(UPSET_EXPECT) NAME=upsets_skip_count EXPECT="upset_count" \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=20 +upset_filter=g_engine +upset_skip_count=1"
+
+# one table write-back left out of the expected correction count
+upsets-skip-correction: upsets-build $(CI_FRAMES)
+	@$(UPSET_EXPECT) NAME=upsets_skip_correction EXPECT="ram_corrected_count" \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=20 +upset_filter=table_ram +upset_skip_correction=1"
+
+# two bits of one table word struck at once
+upsets-ram-double: upsets-build $(CI_FRAMES)
+	@$(UPSET_EXPECT) NAME=upsets_ram_double EXPECT="ram_uncorrectable_count" \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=20 +upset_filter=table_ram +upset_copies=2"
+
+# upsets in the count's own copies, with the bench wrongly expecting them uncounted
+upsets-uncounted: upsets-build $(CI_FRAMES)
+	@$(UPSET_EXPECT) NAME=upsets_uncounted EXPECT="upset_count" \
+	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=20 +upset_filter=dut.upsets.counter +uncounted=dut.upsets.counter"
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(UPSET_BUILD)

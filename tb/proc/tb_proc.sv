@@ -60,6 +60,26 @@ module tb_proc;
   logic                             aligned;
   logic                             realign;
 
+  // register ports and masked-frame pulses, idle here
+  logic [N_LINKS-1:0]               masked_frame;
+  logic                             cut_request = 1'b0;
+  logic                             cut_write = 1'b0;
+  logic [3:0]                       cut_address = '0;
+  logic [31:0]                      cut_write_data = '0;
+  logic                             cut_done;
+  logic [31:0]                      cut_read_data;
+  logic                             cut_uncorrectable;
+
+  // latency ring taps, not checked here
+  logic                             segment_valid;
+  logic [3:0]                       segment_index;
+  logic [11:0]                      segment_frame;
+  link_segment_t [N_LINKS-1:0][1:0] segments;
+  logic [N_LINKS-1:0]               segment_link_good;
+  logic [N_LANES-1:0]               lane_track_valid;
+  track_t [N_LANES-1:0]             lane_track;
+  logic [11:0]                      track_frame;
+
   proc_core #(.TABLE_DIRECTORY(TABLE_DIRECTORY)) dut (.*);
 
   logic reset_voted;
@@ -334,6 +354,7 @@ module tb_proc;
   int  ring_reads = 0;
   int  ring_outside = 0;
   int  expected_corrected = 0;
+  int  scrub_expected = 0;
   int  injected_corrected = 0;
   bit  word_seen [longint];
   bit [PAIRS-1:0] pairs_read [int];
@@ -472,6 +493,10 @@ module tb_proc;
   longint last_read_cycle = -100;
   int     count_compared = 0;
   int     count_failed = 0;
+  longint count_last_cycle;
+  int     count_last_ring;
+  int     count_last_scrub;
+  int     count_last_value;
 
   always @(posedge clk) begin
     if (reset_voted) begin
@@ -480,10 +505,14 @@ module tb_proc;
       if (read_enable) last_read_cycle = cycle;
       if (cycle == last_read_cycle + 7) begin
         count_compared++;
-        if (ram_corrected_count != 16'(expected_corrected)) begin
+        count_last_cycle = cycle;
+        count_last_ring = expected_corrected;
+        count_last_scrub = scrub_expected;
+        count_last_value = int'(ram_corrected_count);
+        if (ram_corrected_count != 16'(expected_corrected + scrub_expected)) begin
           count_failed++;
-          report($sformatf("cycle %0d: ram_corrected_count %0d, expected %0d ring words corrected since the last reset",
-                           cycle, ram_corrected_count, 16'(expected_corrected)));
+          report($sformatf("cycle %0d: ram_corrected_count %0d, expected %0d ring words and %0d scrub write-backs corrected since the last reset",
+                           cycle, ram_corrected_count, expected_corrected, scrub_expected));
         end
       end
     end
@@ -958,6 +987,389 @@ module tb_proc;
     end
   end
 
+  // upset injection
+`ifdef UPSET_INJECTION
+  import "DPI-C" function void upset_seed(input int seed);
+  import "DPI-C" function longint upset_random(input longint limit);
+  import "DPI-C" function int upset_instances();
+  import "DPI-C" function string upset_path(input int index);
+  import "DPI-C" function int upset_kind(input int index);
+  import "DPI-C" function int upset_stages(input int index);
+  import "DPI-C" function longint upset_figure(input int index, input int what);
+  import "DPI-C" function longint upset_select(input string filter, input int kinds);
+  import "DPI-C" function int upset_strike(input longint cycle, input int copies, output int word,
+                                           output int position);
+  import "DPI-C" function int upset_copies_agree(input int index);
+  import "DPI-C" function longint upset_take(input int kind);
+  import "DPI-C" function longint upset_total(input int what, input longint cycle);
+
+  localparam int REGISTER = 0;
+  localparam int SYNCHRONIZER = 1;
+  localparam int RESET_SYNCHRONIZER = 2;
+  localparam int RAM = 3;
+  localparam int TABLE = 4;
+
+  // A copy upset in cycle c shows in upset_count from cycle c + 7: the flag
+  // register, five adder levels and the count. The bench takes a write-back
+  // at the falling edge after the edge that writes the word, in cycle n, and
+  // it shows in ram_corrected_count from n + 2 for a lane table (the bank
+  // registers its report) and from n + 1 for the cut RAM.
+  localparam int COUNT_LATENCY = 7;
+  localparam int TABLE_LATENCY = 2;
+  localparam int RAM_LATENCY = 1;
+
+  int     upset_target = 0;
+  int     upset_seed_value = 1;
+  int     upset_copies = 1;
+  int     upset_burst = 1;
+  int     upset_guard = 40;
+  int     upset_settle = 20000;
+  int     upset_skip_count = 0;
+  int     upset_skip_correction = 0;
+  string  upset_filter = "";
+  int     upset_kinds = 31;
+  string  uncounted_list = "";
+  longint upset_population;
+  longint upset_schedule [$];
+  int     upsets_done = 0;
+  int     upsets_missed = 0;
+  longint last_upset_cycle = -10;
+  int     upsets_next_cycle = 0;
+  int     upsets_same_cycle = 0;
+
+  typedef struct {
+    longint cycle;
+    string  path;
+  } due_t;
+
+  due_t   count_due [$];
+  string  due_paths;
+  longint correction_due [$];
+  longint expected_upsets = 0;
+  longint scrub_total = 0;
+  longint scrub_at_reset = 0;
+  int     count_compared_cycles = 0;
+  int     count_wrong = 0;
+  int     repair_failed = 0;
+  int     counted_total = 0;
+  int     uncounted_total = 0;
+
+  typedef struct {
+    longint cycle;
+    int     index;
+  } repair_t;
+
+  repair_t repair_queue [$];
+
+  // figures by unit and kind
+  int group_upsets [string];
+  int group_uncounted [string];
+
+  function automatic string upset_unit(string path);
+    string rest;
+    int    start;
+    start = 0;
+    for (int i = 0; i + 4 <= path.len(); i++)
+      if (path.substr(i, i + 3) == "dut.") begin
+        start = i + 4;
+        break;
+      end
+    rest = path.substr(start, path.len() - 1);
+    if (rest.len() > 7 && rest.substr(0, 6) == "g_lane[") return {"lane ", rest.substr(7, 7)};
+    if (rest.len() > 9 && rest.substr(0, 8) == "g_engine[") return "engines";
+    for (int i = 0; i < rest.len(); i++)
+      if (rest[i] == ".") return rest.substr(0, i - 1);
+    return rest;
+  endfunction
+
+  function automatic string upset_kind_name(int kind);
+    string name;
+    case (kind)
+      REGISTER:           name = "register copies";
+      SYNCHRONIZER:       name = "synchronizer chains";
+      RESET_SYNCHRONIZER: name = "reset synchronizer chains";
+      RAM:                name = "RAM words";
+      default:            name = "table words";
+    endcase
+    return name;
+  endfunction
+
+  function automatic string upset_group(int index);
+    return {upset_unit(upset_path(index)), ", ", upset_kind_name(upset_kind(index))};
+  endfunction
+
+  function automatic bit listed_uncounted(string path);
+    int start;
+    start = 0;
+    for (int i = 0; i <= uncounted_list.len(); i++)
+      if (i == uncounted_list.len() || uncounted_list[i] == ",") begin
+        string item;
+        item = uncounted_list.substr(start, i - 1);
+        start = i + 1;
+        if (item.len() == 0) continue;
+        for (int k = 0; k + item.len() <= path.len(); k++)
+          if (path.substr(k, k + item.len() - 1) == item) return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // One upset cycle is drawn at random within each equal share of the cycles
+  // from the power-up release to the end of the model frames. Cycles within
+  // upset_guard of a reset are left out, because the flag pipeline is not
+  // reset and a count taken just before a reset would be cleared.
+  function automatic bit near_reset(longint c);
+    foreach (resets[i]) begin
+      longint assert_at;
+      longint release_at;
+      assert_at = i == 0 ? 0 : boundary_cycle(resets[i].assert_frame) + 5;
+      release_at = boundary_cycle(resets[i].release_frame) + resets[i].release_offset
+                   + (resets[i].skew > 0 ? 1 : 0) + reset_extend;
+      if (c >= assert_at - upset_guard && c <= release_at + upset_guard) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic plan_upsets();
+    longint eligible [$];
+    longint share;
+    int     cycles;
+    for (longint c = 1; c < boundary_cycle(frame_count); c++)
+      if (!near_reset(c)) eligible.push_back(c);
+    if (upset_burst < 1 || upset_target % upset_burst != 0)
+      $fatal(1, "+upsets=%0d must be a multiple of +upset_burst=%0d", upset_target, upset_burst);
+    cycles = upset_target / upset_burst;
+    if (cycles > eligible.size()) $fatal(1, "%0d upset cycles exceed the %0d cycles open to upsets",
+                                         cycles, eligible.size());
+    for (int k = 0; k < cycles; k++) begin
+      longint first;
+      longint next;
+      first = longint'(k) * eligible.size() / cycles;
+      next = longint'(k + 1) * eligible.size() / cycles;
+      upset_schedule.push_back(eligible[first + upset_random(next - first)]);
+    end
+    $display("upset plan: %0d upsets in %0d of %0d open cycles, from cycle %0d to %0d", upset_target,
+             cycles, eligible.size(), cycles > 0 ? upset_schedule[0] : 0,
+             cycles > 0 ? upset_schedule[cycles - 1] : 0);
+  endtask
+
+  task automatic strike(longint c);
+    int    index;
+    int    word;
+    int    position;
+    int    kind;
+    string group;
+
+    index = upset_strike(c, upset_copies, word, position);
+    if (index < 0) begin
+      upsets_missed++;
+      report($sformatf("cycle %0d: no free protected bit found for an upset", c));
+      return;
+    end
+    upsets_done++;
+    if (c == last_upset_cycle) upsets_same_cycle++;
+    if (c == last_upset_cycle + 1) upsets_next_cycle++;
+    last_upset_cycle = c;
+    kind = upset_kind(index);
+    group = upset_group(index);
+    group_upsets[group] = group_upsets.exists(group) ? group_upsets[group] + 1 : 1;
+
+    if (kind == REGISTER) begin
+      if (listed_uncounted(upset_path(index))) begin
+        uncounted_total++;
+        group_uncounted[group] = group_uncounted.exists(group) ? group_uncounted[group] + 1 : 1;
+      end else if (upset_skip_count > 0) begin
+        upset_skip_count = 0;
+        counted_total++;
+        $display("upset in %s copy %0d bit %0d in cycle %0d left out of the expected count",
+                 upset_path(index), word, position, c);
+      end else begin
+        due_t d;
+        d.cycle = c + COUNT_LATENCY;
+        d.path = upset_path(index);
+        counted_total++;
+        count_due.push_back(d);
+      end
+    end
+    if (kind != RAM && kind != TABLE) begin
+      repair_t r;
+      r.cycle = c + longint'(upset_stages(index)) + (kind == RESET_SYNCHRONIZER ? 2 : 0);
+      r.index = index;
+      repair_queue.push_back(r);
+    end
+  endtask
+
+  initial begin : upset_injection
+    wait (schedule_ready);
+    upset_seed(upset_seed_value);
+    upset_population = upset_select(upset_filter, upset_kinds);
+    if (upset_target > 0 && upset_population == 0)
+      $fatal(1, "no protected bit matches +upset_filter=%s and +upset_kinds=%0d", upset_filter, upset_kinds);
+    plan_upsets();
+    foreach (upset_schedule[k]) begin
+      while (cycle < upset_schedule[k]) @(negedge clk);
+      repeat (upset_burst) strike(upset_schedule[k]);
+    end
+  end
+
+  // At the falling edge of cycle m: the copies struck a cycle or a chain
+  // length ago agree again, and the counts due in cycle m are added.
+  always @(negedge clk) begin
+    while (repair_queue.size() > 0 && repair_queue[0].cycle <= cycle) begin
+      repair_t r;
+      r = repair_queue.pop_front();
+      if (upset_copies_agree(r.index) == 0) begin
+        repair_failed++;
+        report($sformatf("cycle %0d: copies of %s still differ after an upset", cycle, upset_path(r.index)));
+      end
+    end
+
+    for (longint n = upset_take(TABLE); n > 0; n--) correction_due.push_back(cycle + TABLE_LATENCY);
+    for (longint n = upset_take(RAM); n > 0; n--) correction_due.push_back(cycle + RAM_LATENCY);
+    correction_due.sort();
+
+    if (reset_voted) begin
+      scrub_at_reset += correction_due.size();
+      count_due.delete();
+      correction_due.delete();
+      expected_upsets = 0;
+      scrub_expected = 0;
+    end else begin
+      due_paths = "";
+      while (count_due.size() > 0 && count_due[0].cycle <= cycle) begin
+        due_t d;
+        d = count_due.pop_front();
+        due_paths = {due_paths, " ", d.path};
+        expected_upsets++;
+      end
+      while (correction_due.size() > 0 && correction_due[0] <= cycle) begin
+        void'(correction_due.pop_front());
+        if (upset_skip_correction > 0) begin
+          upset_skip_correction = 0;
+          $display("write-back due in cycle %0d left out of the expected correction count", cycle);
+        end else begin
+          scrub_expected++;
+          scrub_total++;
+        end
+      end
+    end
+  end
+
+  // upset_count in every cycle out of reset
+  always @(posedge clk)
+    if (!reset_voted) begin
+      count_compared_cycles++;
+      if (upset_count != 32'(expected_upsets)) begin
+        count_wrong++;
+        report($sformatf("cycle %0d: upset_count %0d, expected %0d copy upsets since the last reset, due in this cycle:%s",
+                         cycle, upset_count, expected_upsets, due_paths.len() > 0 ? due_paths : " none"));
+        expected_upsets = longint'(upset_count);
+      end
+    end
+
+  function automatic void upset_summary(longint end_cycle);
+    longint bits [string];
+    longint corrected [string];
+    longint overwritten [string];
+    longint waiting [string];
+    longint by_write [string];
+    longint totals [5];
+    longint upsets_by_kind [5];
+
+    for (int i = 0; i < upset_instances(); i++) begin
+      string group;
+      int    kind;
+      group = upset_group(i);
+      kind = upset_kind(i);
+      if (!bits.exists(group)) begin
+        bits[group] = 0;
+        corrected[group] = 0;
+        overwritten[group] = 0;
+        waiting[group] = 0;
+        by_write[group] = 0;
+      end
+      bits[group] += upset_figure(i, 0);
+      corrected[group] += upset_figure(i, 2);
+      overwritten[group] += upset_figure(i, 3);
+      waiting[group] += upset_figure(i, 4);
+      by_write[group] += upset_figure(i, 5);
+    end
+    foreach (totals[k]) begin
+      totals[k] = 0;
+      upsets_by_kind[k] = 0;
+    end
+    for (int i = 0; i < upset_instances(); i++) begin
+      int kind;
+      kind = upset_kind(i);
+      totals[kind] += upset_figure(i, 0);
+      upsets_by_kind[kind] += upset_figure(i, 1);
+    end
+
+    $display("upset population: %0d protected bits, %0d in the draw (filter \"%s\", kinds %0d)",
+             totals[0] + totals[1] + totals[2] + totals[3] + totals[4], upset_population, upset_filter,
+             upset_kinds);
+    for (int k = 0; k < 5; k++)
+      if (totals[k] > 0)
+        $display("upset kind %s: %0d bits, %0d upsets", upset_kind_name(k), totals[k], upsets_by_kind[k]);
+    foreach (bits[group]) begin
+      int    n;
+      string kind;
+      n = group_upsets.exists(group) ? group_upsets[group] : 0;
+      kind = group.substr(group.len() - 5, group.len() - 1);
+      if (kind == "words")
+        $display("upset unit %s: %0d bits, %0d upsets, %0d written back, %0d overwritten first, %0d waiting",
+                 group, bits[group], n, corrected[group], overwritten[group], waiting[group]);
+      else if (kind == "opies")
+        $display("upset unit %s: %0d bits, %0d upsets, %0d of them repaired by a write, %0d in copies whose flag is not counted",
+                 group, bits[group], n, by_write[group],
+                 group_uncounted.exists(group) ? group_uncounted[group] : 0);
+      else
+        $display("upset unit %s: %0d bits, %0d upsets", group, bits[group], n);
+    end
+    $display("upsets: %0d injected of %0d planned, %0d copy upsets expected in upset_count, %0d in copies listed as not counted, %0d scrub write-backs expected in ram_corrected_count, %0d cleared with the count by a reset, %0d still in the count pipeline at the end",
+             upsets_done, upset_target, counted_total, uncounted_total, scrub_total, scrub_at_reset,
+             correction_due.size());
+    $display("upset spacing: %0d upsets in the cycle after another, %0d in the cycle of another",
+             upsets_next_cycle, upsets_same_cycle);
+    $display("upset counts: upset_count %0d at the end, expected %0d since the last reset; ram_corrected_count %0d in cycle %0d, expected %0d ring words and %0d write-backs since the last reset, modulo 2^16",
+             upset_count, expected_upsets, count_last_value, count_last_cycle, count_last_ring, count_last_scrub);
+    $display("upset checks: upset_count compared in %0d cycles, %0d wrong; %0d copies not repaired; %0d write-backs without an upset, %0d not restoring the word; %0d words still waiting at the end, %0d of them struck before cycle %0d; %0d redraws",
+             count_compared_cycles, count_wrong, repair_failed, upset_total(2, 0), upset_total(3, 0),
+             upset_total(4, 0), upset_total(5, end_cycle - upset_settle), end_cycle - upset_settle,
+             upset_total(6, 0));
+  endfunction
+
+  // failures of the upset checks, each counted once
+  function automatic int upset_failures(longint end_cycle);
+    int failed;
+    failed = 0;
+    if (upsets_done != upset_target) begin
+      failed++;
+      report($sformatf("%0d of %0d upsets injected", upsets_done, upset_target));
+    end
+    if (upset_target > 0 && count_compared_cycles == 0) begin
+      failed++;
+      report("upset_count was never compared");
+    end
+    if (count_wrong > 0) failed++;
+    if (repair_failed > 0) failed++;
+    if (upset_total(2, 0) > 0) begin
+      failed++;
+      report($sformatf("%0d scrub write-backs of words that had no upset", upset_total(2, 0)));
+    end
+    if (upset_total(3, 0) > 0) begin
+      failed++;
+      report($sformatf("%0d scrub write-backs did not restore the word as it was before its upset",
+                       upset_total(3, 0)));
+    end
+    if (upset_total(5, end_cycle - upset_settle) > 0) begin
+      failed++;
+      report($sformatf("%0d RAM upsets struck before cycle %0d were never written back",
+                       upset_total(5, end_cycle - upset_settle), end_cycle - upset_settle));
+    end
+    return failed;
+  endfunction
+`endif
+
   // run
   string reset_list;
 
@@ -1021,6 +1433,19 @@ module tb_proc;
     void'($value$plusargs("reset_extend=%d", reset_extend));
     void'($value$plusargs("debug_cycles=%d", debug_cycles));
     if (!$value$plusargs("resets=%s", reset_list)) reset_list = "";
+`ifdef UPSET_INJECTION
+    void'($value$plusargs("upsets=%d", upset_target));
+    void'($value$plusargs("upset_seed=%d", upset_seed_value));
+    void'($value$plusargs("upset_copies=%d", upset_copies));
+    void'($value$plusargs("upset_burst=%d", upset_burst));
+    void'($value$plusargs("upset_guard=%d", upset_guard));
+    void'($value$plusargs("upset_settle=%d", upset_settle));
+    void'($value$plusargs("upset_skip_count=%d", upset_skip_count));
+    void'($value$plusargs("upset_skip_correction=%d", upset_skip_correction));
+    void'($value$plusargs("upset_filter=%s", upset_filter));
+    void'($value$plusargs("upset_kinds=%d", upset_kinds));
+    void'($value$plusargs("uncounted=%s", uncounted_list));
+`endif
     if (toggle_cycle < 0 || toggle_cycle >= FRAME_CYCLES) $fatal(1, "+toggle_cycle must be 0 to 17");
     if (toggle_delay_ps < 1 || toggle_delay_ps >= PERIOD_PS - 1000)
       $fatal(1, "+toggle_delay_ps must keep the toggle clear of the next edge");
@@ -1111,12 +1536,21 @@ module tb_proc;
     end else begin
       scalar_passed++;
     end
+`ifdef UPSET_INJECTION
+    begin
+      int failed;
+      failed = upset_failures(end_cycle);
+      scalar_failed += failed;
+      if (failed == 0) scalar_passed++;
+    end
+`else
     if (upset_count != 32'd0) begin
       scalar_failed++;
       report($sformatf("upset_count %0d with no upset injected", upset_count));
     end else begin
       scalar_passed++;
     end
+`endif
     if (realign_count > 0) scalar_failed++;
     else scalar_passed++;
     if (quiet_failed > 0) scalar_failed++;
@@ -1165,6 +1599,9 @@ module tb_proc;
     $display("other checks: %0d passed, %0d failed (corrections, uncorrectable, upsets, realign, quiet in reset, latency)",
              scalar_passed, scalar_failed);
     $display("simulated %0d frames, %0d cycles", last_frame - first_frame + 1, cycle);
+`ifdef UPSET_INJECTION
+    upset_summary(end_cycle);
+`endif
 
     total_passed = bus_passed + peak_passed + track_passed + decision_passed + scalar_passed;
     total_failed = ring_outside + bus_failed + peak_failed + track_failed + decision_failed + decisions_missing

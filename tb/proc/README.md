@@ -10,8 +10,9 @@ failure, on any simulator error (the lane and decision unit assertions
 included) and when no model frame was decided.
 
 ```
-make -C tb/proc run       # CI: build, 300-frame run, bad input, self-test
+make -C tb/proc run       # CI: builds, 300-frame runs, bad input, self-tests
 make -C tb/proc long      # 10,000 events
+make -C tb/proc upsets    # 10,000 events with 20,000 upsets
 ```
 
 ## Stimulus
@@ -59,9 +60,9 @@ release, which is the first access after the reset ends.
 | Peaks | Every pass gives one `peak_valid` per engine at one fixed latency, and the 40-bit record matches the file. |
 | Tracks | Every pass gives an A10 and an A7 track per lane, each at its own fixed latency, and the 64-bit record matches the file. |
 | Ring reads | Every read falls inside its frame's window. |
-| Corrections | `ram_corrected_count` equals the flags planted on first reads of ring words since the last reset, compared in the gap after each frame's reads. |
+| Corrections | `ram_corrected_count` equals the flags planted on first reads of ring words since the last reset, plus the scrub write-backs of injected upsets, compared in the gap after each frame's reads. |
 | Quiet in reset | No ring read and no decision write while the voted reset is asserted. |
-| Status | `upset_count` and `ram_uncorrectable_count` stay zero, and the sequencer never reports `realign`. |
+| Status | `upset_count` and `ram_uncorrectable_count` stay zero, and the sequencer never reports `realign`. In the upset build `upset_count` follows the injected upsets instead (see below). |
 
 The peak and track latencies are taken from the first strobes after power-up,
 which belong to the oldest passes, and then held. Passes of the one frame
@@ -72,12 +73,19 @@ compared, nor are passes in flight at a reset or at the end of the run.
 
 | Target | What it does |
 |---|---|
-| `run` | `ci`, `bad-input` and `self-test` |
 | `ci` | the CI vectors: 220 mixed events with six masked-link frames, then 80 full-occupancy events with two, as 300 frames, and three proc resets (`RESETS`) |
 | `bad-input` | the CI vectors with one decision byte changed, which must fail as exactly one more failure, reported for that frame |
 | `self-test` | the cases below, each of which must exit non-zero with the failure named |
 | `long` | 10,000 mixed events with nine masked-link frames and one reset |
-| `build`, `vectors`, `clean` | the simulator, the vectors again, the outputs |
+| `upsets` | the `long` vectors with 20,000 upsets drawn from every protected bit |
+| `upsets-registers` | the same with the upsets drawn from the register and synchronizer copies alone |
+| `upsets-pairs` | as `upsets-registers`, with two upsets in different registers in each upset cycle (fails, see Known issues) |
+| `upsets-ci`, `upsets-ci-registers` | the CI vectors and resets with 400 upsets of each kind of draw |
+| `upsets-self-test` | the upset cases below |
+| `build`, `upsets-build`, `vectors`, `clean` | the two simulators, the vectors again, the outputs |
+
+`run` builds both simulators and runs `ci`, `bad-input`, `self-test`,
+`upsets-ci`, `upsets-ci-registers` and `upsets-self-test`.
 
 | Case | Bad input | Failure looked for |
 |---|---|---|
@@ -92,6 +100,14 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `bad-quiet` | the bench takes each reset to last 40 cycles longer | ring read in reset |
 | `bad-upset` | one reset copy released a cycle after the other two | `upset_count` |
 
+| Upset case | Bad input or expectation | Failure looked for |
+|---|---|---|
+| `upsets-double` | two copies of the sequencer's frame cycle register struck at once, three times | the sequencer realigns |
+| `upsets-skip-count` | 20 engine copy upsets, one left out of the expected count | `upset_count` |
+| `upsets-skip-correction` | 20 table upsets, one write-back left out of the expected count | `ram_corrected_count` |
+| `upsets-ram-double` | 20 table upsets of two bits in one word | `ram_uncorrectable_count` |
+| `upsets-uncounted` | 20 upsets in the upset counter's own copies, with the bench told that they are not counted | `upset_count` |
+
 ## Options
 
 | Make variable | Default | Meaning |
@@ -101,7 +117,12 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `MIXED_MASKS`, `FULL_MASKS`, `LONG_MASKS` | see the Makefile | `frame:link` pairs masked by the model |
 | `RESETS`, `LONG_RESETS` | `90:95:2,150:156:2,240:244:9`, `5000:5006:2` | `assert_frame:release_frame:offset[:skew[:hidden]]` |
 | `LONG_EVENTS` | 10000 | events of the long run |
-| `PLUSARGS` | | more bench options for `ci` and `long` |
+| `PLUSARGS` | | more bench options for `ci`, `long` and the upset runs |
+| `UPSETS`, `CI_UPSETS` | 20000, 400 | upsets of the long and the CI upset runs |
+| `UPSET_SEED` | 1 | seed of the upset draw |
+| `UPSET_POSTAMBLE` | 1200 | idle frames after the vectors in the upset runs |
+| `UNCOUNTED` | (none) | registers whose mismatch flag does not reach `upset_count` |
+| `JOBS` | 0 | Verilator jobs, 0 for one per core |
 
 | Plusarg | Default | Meaning |
 |---|---|---|
@@ -114,9 +135,57 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `+max_report=` | 40 | `FAIL` lines printed |
 | `+debug_cycles=` | 0 | print the read port for the first cycles |
 | `+flip_frame=`, `+repeat_frame=`, `+jump_frame=`, `+stray_correction=`, `+reset_extend=` | | the bad inputs of the self-test |
+| `+upsets=` | 0 | upsets to inject (upset build only) |
+| `+upset_seed=` | 1 | seed of the draw and of the upset cycles |
+| `+upset_kinds=` | 31 | kinds drawn from, a sum of 1 (register copies), 2 (synchronizer chains), 4 (reset synchronizer chains), 8 (RAM words) and 16 (table words) |
+| `+upset_filter=` | | only instances whose path contains this text |
+| `+upset_guard=` | 40 | cycles kept free of upsets on both sides of a reset |
+| `+upset_settle=` | 20000 | cycles after which a RAM upset must have been written back |
+| `+uncounted=` | | comma-separated path parts of registers whose flag is not counted |
+| `+upset_burst=` | 1 | upsets in each upset cycle, each in a register or word of its own |
+| `+upset_copies=`, `+upset_skip_count=`, `+upset_skip_correction=` | 1, 0, 0 | the bad inputs of the upset self-test |
 
 `frames.py join` numbers several frame files into one, and `frames.py corrupt`
 copies a frame file with one decision, peak or track changed.
+
+## Upset injection
+
+The upset build (`build/tb_proc_upsets`) defines `UPSET_INJECTION`, which
+turns on a simulation hook in `tmr_reg`, `tmr_sync`, `tmr_reset_sync`,
+`ram_secded` and `table_bank_ram`. Synthesis and the other benches do not
+see it. Each instance registers itself with `upset_registry.cpp` through DPI at
+time zero, and offers to flip one bit of one copy, chain stage or RAM word.
+The RAM cells also report every write with its address and data. Each upset
+is drawn uniformly over all registered bits, so the kinds are hit in
+proportion to their size.
+
+The upset cycles are drawn one at random in each equal share of the cycles
+from the power-up release to the end of the vectors, with one upset in each
+unless `+upset_burst` asks for more. Each is made at
+the falling clock edge. No upset falls within 40 cycles of a reset, because
+the mismatch flags are pipelined through unreset registers and a count just
+before a reset is cleared. A RAM word with an upset is not struck again
+until its scrub write-back, and a synchronizer until its chains have shifted
+the upset out. A register is not struck twice in one cycle, because its
+copy is repaired at the next edge. The
+postamble gives the scrub agents time for a full pass after the last upset.
+
+| Check | Rule |
+|---|---|
+| Datapath | The bench's own checks of decisions, buses, peaks and tracks pass unchanged. |
+| Repair | One edge after a copy upset the three copies agree, and so do the three synchronizer chains once the upset has been shifted out. |
+| Upset count | In every cycle out of reset, `upset_count` equals the copy upsets made at least 7 cycles earlier since the last reset (flag register, five adder levels, count). Upsets in the copies listed in `UNCOUNTED` must not be counted. |
+| Write-backs | Every scrub write-back is to a word with a pending upset and restores the codeword it held before the upset. |
+| Correction count | A write-back is expected in `ram_corrected_count` 3 cycles after it in a lane table and 2 cycles after it in the cut RAM, and is then part of the Corrections check. |
+| Settled | No RAM upset made more than `+upset_settle` cycles before the end is still waiting for its write-back. |
+| Injected | Every planned upset found a free bit. |
+
+A run prints the population, the upsets by unit and kind, and the counts.
+For a register copy it also tells how many upsets fell in a cycle in which
+the register was written, which repairs the copy by the write instead of the
+vote. The flag is taken from the copies, so these are counted like the
+others. A RAM word that a datapath write overwrites before its write-back is
+reported as overwritten and is not expected in the count.
 
 ## Results
 
@@ -124,13 +193,18 @@ copies a frame file with one decision, peak or track changed.
 |---|---|---|---|---|---|---|
 | `ci` | 300 + 31 idle | 266 model and 22 idle, all right, none missing | 4,800 | 4,668 | 612 | 0.6 s |
 | `long` | 10,000 + 31 idle | 9,988 model and 22 idle, all right, none missing | 160,256 | 160,188 | 20,038 | 20 s |
+| `upsets` | 10,000 + 1,217 idle | 9,988 model and 1,208 idle, all right, none missing | 179,232 | 179,164 | 22,410 | 37 to 59 s |
+| `upsets-ci` | 300 + 1,217 idle | 266 model and 1,208 idle, all right, none missing | 23,776 | 23,644 | 2,984 | 7 s |
 
 The decision is written 117 proc cycles (about 1.31 us) after the frame's
 last bit is due, so `L` must be at least 61 ticks. Ring reads fall between
 157 and 266 ns after the last bit for every toggle phase tried, 22 ns inside
 the assumed window. `peak_valid` is high 32 cycles after the first bus cycle
-of its pass and the tracks 70 (A10) and 73 (A7) cycles after it. Verilator builds the bench in about two minutes on 15 cores, about one
-minute of it to verilate.
+of its pass and the tracks 70 (A10) and 73 (A7) cycles after it. Verilator
+builds the bench in about two minutes on 15 cores, about one minute of it to
+verilate. The upset build took 183 s with one job per core and 214 s with
+three. The counts of the upset runs are recorded in Upset injection in the
+proc domain.
 
 ## Known issues
 
@@ -140,8 +214,16 @@ minute of it to verilate.
   extra `peak_valid` or `track_valid` at the learned latency (`bad-phase`
   shows the track side only), a frame read but never put on the bus, a pass
   with no frame read, `bus_valid` low inside a pass, a decision for a frame
-  that has not ended, a decision write in reset, the 80-tick latency limit
-  and `ram_uncorrectable_count`.
+  that has not ended, a decision write in reset and the 80-tick latency
+  limit. `ram_uncorrectable_count` is seen to fail only in the upset build
+  (`upsets-ram-double`).
 - `link_mask_force` is tied low and `read_uncorrectable` is never raised.
 - The lane buses are not compared directly, only through the tracks.
-- No upset is injected apart from the skewed reset release of `bad-upset`.
+- The synchronizer chains of the tick toggle have no mismatch flag, so their
+  upsets are masked but not counted.
+- `proc_core` contains no reset synchronizer, so the hook of
+  `tmr_reset_sync` is not exercised here. The link rings and the decision
+  buffer are outside `proc_core` as well.
+- The upset latencies (7 cycles to `upset_count`, 2 and 3 cycles from a
+  write-back to `ram_corrected_count`) are constants of the bench and must
+  follow any change of the counter pipeline.

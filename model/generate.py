@@ -29,37 +29,104 @@ def signed12(v):
     return f"-12'sd{-v}" if v < 0 else f"12'sd{v}"
 
 
+# name, element type, index names, signed, element width
+TABLES = [
+    ("BIN_OFFSET", "int", ("seed_type", "superlayer"), True, 32),
+    ("BIN_SHIFT", "int", ("seed_type", "superlayer"), True, 32),
+    ("BIN_COUNT", "int", ("seed_type", "superlayer"), True, 32),
+    ("HYP_POS", "logic [4:0]", ("seed_type", "superlayer", "hypothesis"), False, 5),
+    ("ASSOC_WINDOW", "int", ("seed_type", "superlayer"), True, 32),
+    ("SEED_WINDOW_MIN", "int", ("seed_type",), True, 32),
+    ("SEED_WINDOW_MAX", "int", ("seed_type",), True, 32),
+    ("KHYP", "logic signed [11:0]", ("half_bin",), True, 12),
+    ("TDIP", "logic signed [11:0]", ("half_bin",), True, 12),
+    ("DEFAULT_CUTS", "logic [63:0]", ("cut_set",), False, 64),
+]
+
+
+def shape(values):
+    sizes = []
+    while isinstance(values, (list, tuple)):
+        sizes.append(len(values))
+        values = values[0]
+    return sizes
+
+
+def flat(values):
+    if isinstance(values, (list, tuple)):
+        return [item for value in values for item in flat(value)]
+    return [values]
+
+
+def words_text(name, values, width):
+    """Every element of a table in one packed vector, element 0 lowest."""
+    elements = flat(values)
+    mask = (1 << width) - 1
+    digits = (width + 3) // 4
+    words = [f"{width}'h{value & mask:0{digits}x}" for value in reversed(elements)]
+    lines = [", ".join(words[i:i + 8]) for i in range(0, len(words), 8)]
+    body = ",\n    ".join(lines)
+    return (f"  localparam logic [{len(elements) * width - 1}:0] {name}_WORDS = {{\n    {body}\n  }};")
+
+
+def function_text(name, element, indices, signed, width, sizes):
+    arguments = ", ".join(f"int {index}" for index in indices)
+    position = indices[0]
+    for index, size in zip(indices[1:], sizes[1:]):
+        position = f"{size} * ({position}) + {index}"
+    word = f"{name}_WORDS[{width} * ({position}) +: {width}]"
+    value = f"$signed({word})" if signed else word
+    return (f"  function automatic {element} {name.lower()}({arguments});\n"
+            f"    return {value};\n"
+            f"  endfunction")
+
+
+def array_text(name, element, sizes, values, literal):
+    dimensions = "".join(f"[{size}]" for size in sizes)
+    if name == "HYP_POS":
+        return f"  localparam {element} {name} {dimensions} = " + sv_nested(values, literal, 2) + ";"
+    return f"  localparam {element} {name} {dimensions} = {sv_array(values, literal)};"
+
+
+def table_literal(element):
+    if element == "int":
+        return str
+    if element == "logic [4:0]":
+        return lambda v: f"5'd{v}"
+    if element == "logic signed [11:0]":
+        return signed12
+    return lambda v: f"64'h{v:016x}"
+
+
 def package_text(c):
-    n_dip = c["N_DIP"]
+    tables = [(name, element, indices, signed, width, shape(c[name]))
+              for name, element, indices, signed, width in TABLES]
     lines = [
         PACKAGE_HEADER.rstrip("\n"),
         "package trigger_constants_pkg;",
         "",
-        f"  localparam int N_DIP = {n_dip};",
+        f"  localparam int N_DIP = {c['N_DIP']};",
         f"  localparam int N_HYP = {c['N_HYP']};",
-        "",
-        f"  localparam int BIN_OFFSET [2][10] = {sv_array(c['BIN_OFFSET'], str)};",
-        f"  localparam int BIN_SHIFT [2][10] = {sv_array(c['BIN_SHIFT'], str)};",
-        f"  localparam int BIN_COUNT [2][10] = {sv_array(c['BIN_COUNT'], str)};",
-        "  localparam logic [4:0] HYP_POS [2][10][N_HYP] = "
-        + sv_nested(c["HYP_POS"], lambda v: f"5'd{v}", 2) + ";",
         f"  localparam int MIN_HITS = {c['MIN_HITS']};",
-        "",
-        f"  localparam int ASSOC_WINDOW [2][10] = {sv_array(c['ASSOC_WINDOW'], str)};",
-        f"  localparam int SEED_WINDOW_MIN [2] = {sv_array(c['SEED_WINDOW_MIN'], str)};",
-        f"  localparam int SEED_WINDOW_MAX [2] = {sv_array(c['SEED_WINDOW_MAX'], str)};",
-        "",
-        f"  localparam logic signed [11:0] KHYP [47] = {sv_array(c['KHYP'], signed12)};",
-        f"  localparam logic signed [11:0] TDIP [2*N_DIP-1] = {sv_array(c['TDIP'], signed12)};",
         f"  localparam int ARC_SHIFT = {c['ARC_SHIFT']};",
         f"  localparam int Z_SHIFT = {c['Z_SHIFT']};",
         "",
-        "  // cut_set_t of trigger_pkg, right-aligned",
-        "  localparam logic [63:0] DEFAULT_CUTS [8] = '{"
-        + ", ".join(f"64'h{v:016x}" for v in c["DEFAULT_CUTS"]) + "};",
-        "",
-        "endpackage",
+        "  // tables as packed words",
     ]
+    for name, element, indices, signed, width, sizes in tables:
+        lines.append(words_text(name, c[name], width))
+    lines += ["", "  // table lookups"]
+    for name, element, indices, signed, width, sizes in tables:
+        lines.append(function_text(name, element, indices, signed, width, sizes))
+    lines += [
+        "",
+        "  // Icarus stops on any array parameter, so it sees the tables through the",
+        "  // lookups only. DEFAULT_CUTS holds cut_set_t of trigger_pkg, right-aligned.",
+        "`ifndef __ICARUS__",
+    ]
+    for name, element, indices, signed, width, sizes in tables:
+        lines.append(array_text(name, element, sizes, c[name], table_literal(element)))
+    lines += ["`endif", "", "endpackage"]
     return "\n".join(lines) + "\n"
 
 

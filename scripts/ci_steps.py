@@ -30,6 +30,10 @@ STEPS = [
     ("proc-bench", "make -C tb/proc run", ()),
     ("decision-bench", "make -C tb/decision run", ()),
     ("top-bench", "make -C tb/top run", ()),
+    ("readout-bench", "make -C tb/readout run", ()),
+    ("eth-bench", "make -C tb/eth run", ()),
+    ("registers-bench", "make -C tb/registers run", ()),
+    ("four-state", "make -C tb/fourstate run", ()),
     ("top-bench-decisions", "python3 scripts/check_top_log.py build/ci/top-bench.log", ("top-bench",)),
     ("tmr-check", "python3 scripts/check_tmr.py --quiet build/synth/trigger_top.json", ("synth-pack",)),
     ("tmr-check-shared-voter", "python3 scripts/check_tmr.py --quiet --shared-voter "

@@ -23,6 +23,12 @@ module link_io #(
   output logic [LINKS-1:0][15:0]   link_data
 );
 
+  // The words are put together flat because Icarus rejects a part select of
+  // link_data indexed by the outer genvar.
+  logic [16*LINKS-1:0] words;
+
+  assign link_data = words;
+
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
       localparam int INDEX = 4 * link + pair;
@@ -57,7 +63,7 @@ module link_io #(
         .Q0      (samples[0])
       );
 
-      assign link_data[link][4*pair +: 4] = {samples[0], samples[1], samples[2], samples[3]};
+      assign words[4*INDEX +: 4] = {samples[0], samples[1], samples[2], samples[3]};
     end
   end
 

@@ -270,3 +270,93 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)
+
+# Line coverage of rtl/ from this bench's `run` and the proc bench's `ci`,
+# merged into build/coverage. Both simulators are built apart from the CI ones.
+COVERAGE := $(ROOT)/build/coverage
+COVERAGE_JOBS ?= 3
+COVERAGE_MIN ?= 90
+COVERAGE_STOP = -CFLAGS -DVL_USER_STOP $(HERE)/coverage_stop.cpp
+COVERAGE_VFLAGS = --binary --timing $(OPTIMIZE) --coverage-line -Wall -Wno-fatal -j $(COVERAGE_JOBS) \
+                  --timescale 1ps/1ps --x-assign unique --x-initial unique -I$(HERE) --top-module tb_top \
+                  $(COVERAGE_STOP) $(HERE)/bench.vlt
+PROC_COVERAGE_VFLAGS = --binary --timing --assert --coverage-line -Wall -Wno-fatal -j $(COVERAGE_JOBS) \
+                       --timescale 1ps/1ps --x-assign fast --x-initial unique \
+                       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+                       -GTABLE_DIRECTORY=\"$(ROOT)/build/generated\" --top-module tb_proc $(COVERAGE_STOP) \
+                       $(ROOT)/tb/proc/bench.vlt
+
+.PHONY: coverage coverage-top coverage-proc coverage-merge netlist netlist-convert netlist-bad
+
+coverage:
+	@failures=0; \
+	$(MAKE) --no-print-directory coverage-top || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory coverage-proc || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory coverage-merge || failures=$$((failures + 1)); \
+	echo "coverage: $$failures step(s) failed"; \
+	test $$failures -eq 0
+
+# A bench failure does not stop the merge, but it fails the target.
+coverage-top:
+	rm -f $(COVERAGE)/top.dat
+	$(MAKE) --no-print-directory run BUILD=$(COVERAGE)/top VFLAGS='$(COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/top.dat $(PLUSARGS)"
+
+coverage-proc:
+	rm -f $(COVERAGE)/proc.dat
+	$(MAKE) --no-print-directory -C $(ROOT)/tb/proc ci BUILD=$(COVERAGE)/proc VFLAGS='$(PROC_COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/proc.dat"
+
+coverage-merge:
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(wildcard $(COVERAGE)/top.dat $(COVERAGE)/proc.dat)
+	$(PYTHON) $(ROOT)/scripts/coverage_report.py --min $(COVERAGE_MIN) $(COVERAGE)/merged.info
+
+# Smoke test of the synthesized netlist: the pin-level bench checks the
+# decisions of a short run. Yosys's ECP5 cell models are read where they lie,
+# the clock and I/O primitives come from tb/models, and block RAM and
+# multipliers from netlist_cells.sv because yosys has no model of them.
+NETLIST := $(ROOT)/build/netlist
+NETLIST_EVENTS ?= 40
+NETLIST_JOBS ?= 3
+YOSYS_ECP5 ?= $(shell yosys-config --datdir)/ecp5
+NETLIST_SIM := $(NETLIST)/obj/Vtb_top
+NETLIST_MODELS := $(addprefix $(ROOT)/tb/models/,CLKDIVF.sv DELAYF.sv ECLKBRIDGECS.sv ECLKSYNCB.sv EHXPLLL.sv \
+                    IDDRX2F.sv ODDRX1F.sv)
+NETLIST_VFLAGS = --binary --timing $(OPTIMIZE) -Wno-fatal -Wno-lint -Wno-style -j $(NETLIST_JOBS) \
+                 --timescale 1ps/1ps --x-assign unique --x-initial unique -I$(HERE) -I$(YOSYS_ECP5) \
+                 --top-module tb_top $(HERE)/bench.vlt
+
+netlist-convert:
+	$(ROOT)/flow/netlist_sim.sh
+
+netlist: $(NETLIST_SIM)
+	@cat $(NETLIST)/netlist_date.txt | head -n 1 | xargs echo "netlist of"
+	$(MAKE) --no-print-directory stimulus BUILD=$(NETLIST) NAME=run EVENTS_NOW=$(NETLIST_EVENTS) PREAMBLE_NOW=$(PREAMBLE)
+	$(MAKE) --no-print-directory simulate BUILD=$(NETLIST) SIM=$(NETLIST_SIM) NAME=run
+
+$(NETLIST)/trigger_top_netlist.v:
+	$(ROOT)/flow/netlist_sim.sh
+
+$(NETLIST_SIM): $(NETLIST)/trigger_top_netlist.v $(HERE)/netlist_cells.sv $(NETLIST_MODELS) $(BENCH)
+	mkdir -p $(dir $@)
+	@start=$$(date +%s); \
+	$(VERILATOR) $(NETLIST_VFLAGS) -Mdir $(dir $@) $(YOSYS_ECP5)/common_sim.vh $(YOSYS_ECP5)/ccu2c_sim.vh \
+	  $(HERE)/netlist_cells.sv $(NETLIST_MODELS) $(NETLIST)/trigger_top_netlist.v $(BENCH) \
+	  > $(NETLIST)/build.log 2>&1 || { tail -n 40 $(NETLIST)/build.log; exit 1; }; \
+	echo "verilator: netlist built in $$(( $$(date +%s) - start )) s"
+
+# The netlist run with one expected byte changed must report that frame alone.
+NETLIST_BAD_FRAME ?= 20
+
+netlist-bad: $(NETLIST_SIM)
+	$(MAKE) --no-print-directory stimulus BUILD=$(NETLIST) NAME=bad EVENTS_NOW=$(NETLIST_EVENTS) PREAMBLE_NOW=$(PREAMBLE) \
+	  STIMULUS_OPTIONS="--corrupt-decision $(NETLIST_BAD_FRAME)"
+	@cd $(ROOT); $(NETLIST_SIM) +stimulus=$(NETLIST)/bad +seed=$(SEED) +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	  > $(NETLIST)/bad.log 2>&1; status=$$?; \
+	grep -E "^FAIL|passed, [0-9]+ failed$$" $(NETLIST)/bad.log; \
+	if test $$status -ne 0 && grep -q "^FAIL model frame $(NETLIST_BAD_FRAME):" $(NETLIST)/bad.log \
+	  && test $$(grep -c "^FAIL" $(NETLIST)/bad.log) -eq 1; then \
+	  echo "netlist-bad: changed byte of frame $(NETLIST_BAD_FRAME) reported, exit status $$status"; \
+	else \
+	  echo "netlist-bad: changed byte not reported alone (exit status $$status)"; exit 1; \
+	fi

@@ -1,0 +1,64 @@
+# Netlist smoke test
+
+The synthesized netlist of `trigger_top` ran in the pin-level bench with
+Verilator 5.046 and decided every frame right. The netlist was
+`build/synth/trigger_top.json` of 2026-12-20 20:24 UTC (SHA-256 b2052418...),
+whose cell counts are those of the whole-design synthesis of 75dd8ca (48,624
+LUT4, 5,067 CCU2C, 65,583 TRELLIS_FF, 70 DP16KD, 32 MULT18X18D).
+
+    make -C tb/top netlist-convert   # flow/netlist_sim.sh, about 20 s
+    make -C tb/top netlist           # build, 40 model frames
+    make -C tb/top netlist-bad       # one expected byte changed, must fail
+
+`flow/netlist_sim.sh` copies the JSON netlist into `build/netlist`, records
+its date and checksum, and writes it out with `write_verilog -noattr`. The
+bench is `tb/top/tb_top.sv` without the clock and link probes, because the
+netlist is flat and their paths are gone, so it checks the decision pairs in
+every tick and the launch time, not the masks or link status. The cells are
+simulated by
+
+| Cells | Model |
+|---|---|
+| LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 | yosys's `ecp5/common_sim.vh` and `ccu2c_sim.vh`, where they lie |
+| EHXPLLL, ECLKSYNCB, ECLKBRIDGECS, CLKDIVF, DELAYF, IDDRX2F, ODDRX1F | `tb/models` |
+| DP16KD, MULT18X18D | `tb/top/netlist_cells.sv` |
+| TRELLIS_IO (3) | plain buffers, made by `flow/netlist_sim.sh` |
+
+Yosys ships DP16KD as a black box and has no MULT18X18D model, so we wrote
+both for the configurations synth_ecp5 uses: 18-bit ports with byte enables,
+36-bit words written on port A and read on port B, and the unregistered
+multiplier. Any other configuration stops the simulation. Verilator rejects
+yosys's TRELLIS_IO, which tests its enable input for Z, so the script maps the
+two output pads onto a buffer and the MDIO pad onto the buffer with enable
+that BB is in the RTL runs.
+
+## Result
+
+| Figure | Netlist | RTL (`make run` of the coverage build, a438df0) |
+|---|---|---|
+| model frames | 40 passed, 0 failed | 300 passed, 0 failed |
+| idle frames | 9,457 passed, 0 failed | 9,457 passed, 0 failed |
+| launch | `8 (k + 1) + 64` for 13 of 13 frames with nonzero bits | `8 (k + 1) + 64` |
+| build | 1,336 s on two cores | |
+| simulation | 326 s, 34.1 ms per frame | 119 s, 12.1 ms per frame with coverage |
+
+The netlist took 11 minutes to verilate and 13 minutes to compile, most of it
+in one of the two C++ units that Verilator groups for two build jobs. More
+build jobs would split the C++ into more units, which we have not tried.
+
+With the expected byte of model frame 20 changed (`make netlist-bad`), the
+run reported that frame as its only failure (9,497 passed, 1 failed) and
+exited with status 1, as the target requires:
+
+    FAIL model frame 20: decision bits at ticks 232 to 239 were 4 4 4 4 4 4 4 4, expected 1 (decision byte 01)
+
+## Not checked
+
+The link masks, link status, clock spans and decision-buffer write times are
+read through probes that need the RTL hierarchy, so the netlist run does not
+check them. The run has 40 model frames, one seed and no planted faults. The
+cell models were written for this run and have no bench of their own. The
+block RAM's output registers, chip selects and cascading, and the
+multiplier's registers, are not modelled, since the netlist does not use
+them. The I/O cells are buffers, so pad behavior is not simulated, as in the
+RTL runs. Timing is not simulated.

@@ -171,9 +171,9 @@ def check(netlist, shared_voter=False):
                 if len(driving) != 1:
                     errors.append(f"{where}: {copy} has {len(driving)} flip-flops driving its state")
                     continue
-                if driving[0]["path"][:len(group) + 1] != group + (copy,):
-                    errors.append(f"{where}: the flip-flop of {copy} sits outside {copy}")
-                    continue
+                # The flip-flop's cell name is not checked: synthesis names a cell after
+                # any net it drives, and a copy that also serves an identical register
+                # elsewhere may carry that register's name.
                 flops.append(id(driving[0]))
             if len(flops) == 3 and len(set(flops)) != 3:
                 errors.append(f"{where}: copies share a flip-flop")

@@ -38,6 +38,7 @@ STEPS = [
     ("tmr-check", "python3 scripts/check_tmr.py --quiet build/synth/trigger_top.json", ("synth-pack",)),
     ("tmr-check-shared-voter", "python3 scripts/check_tmr.py --quiet --shared-voter "
                                "build/synth/trigger_top.json", ("synth-pack",)),
+    ("tmr-copies", "python3 scripts/tmr_copies.py build/synth/trigger_top.json", ("synth-pack",)),
     ("faults", "python3 scripts/plant_faults.py run --committed -j 4", ("finder-bench",)),
 ]
 

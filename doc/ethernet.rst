@@ -238,8 +238,11 @@ A reply goes to the requester's MAC, IPv4 address and UDP port, with ``n``
 the operation count. A readout event goes to ``readout_ip`` and
 ``readout_port`` with ``n`` = 48, or 2 for an empty event, and the words
 most significant byte first. The event counter is the number of events taken
-from the FIFO before this one since the last eth_tx reset, so a lost event
-shows as a gap.
+from the FIFO before this one since the last eth_tx reset or the last reset
+command of the accept line, so a lost event shows as a gap. The reset command
+reaches eth_tx through a pulse synchronizer on ``counter_clear``, and a clear
+in the cycle an event is taken wins, so that event carries the old count and
+the next one zero.
 
 =======  =====  ==============================================================
 Offset   Bytes  ARP reply (60 bytes before the FCS)

@@ -129,6 +129,15 @@ back after the write). A request is executed in order. The board does not
 retry a request on its own, but a ctrl reset in the middle of a request runs
 it again from its first operation, so a write may then take effect twice.
 
+A request holds at most 183 operations, its UDP length must be at least 12
+and a multiple of 4, and its IPv4 total length must equal the UDP length
+plus 20. Anything else, and a third request while two are waiting, is
+dropped and counted by the MAC. IPv4 options and fragments are dropped. The
+UDP checksum of a request is not checked, and replies and readout datagrams
+leave from port 5000 with IPv4 identification 0, DF set, TTL 64 and a zero
+UDP checksum. The board answers ARP for its address and nothing else (no
+ICMP). The port runs at 1000 Mb/s only.
+
 A write to a read-only register has no effect and returns status 0 with the
 current value. Addresses with any of bits 30 to 24 set return status 1
 without a bus access. A cut-set write or read that finds an uncorrectable
@@ -194,7 +203,9 @@ Address      Name                Domain  Access   Content
 0x200002     ip_address          eth_tx  RW g     board IPv4 address
 0x200003     readout_ip          eth_tx  RW g     readout destination address
 0x200004     readout_port        eth_tx  RW g     readout destination UDP port
-0x200005     event_counter       eth_tx  R        readout events sent
+0x200005     event_counter       eth_tx  R        number the next readout event will
+                                                  carry (events taken since the last
+                                                  eth_tx reset or reset command)
 ===========  ==================  ======  =======  ===================================
 
 The cut set layout in a 64-bit register pair is the specification's cut set

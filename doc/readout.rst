@@ -249,7 +249,7 @@ Each mismatch bit belongs to one triplicated register:
 Bit  Register        Contents
 ===  ==============  =====================================================
 0    builder         phase, accepted frame, read step and location, wait
-1    queue           queue pointers, free-slot and ready flags
+1    queue           queue pointers and ready flag
 2    ring write      pending decision entry, track strobe place and frame
 3    FIFO pointers   published slot count (Gray and binary), freed count,
                      slots published and not yet freed

@@ -417,7 +417,6 @@ module readout_unit
   typedef struct packed {
     logic [QUEUE_BITS:0] write;
     logic [QUEUE_BITS:0] read;
-    logic                room;
     logic                ready;
   } queue_t;
 
@@ -468,27 +467,34 @@ module readout_unit
       pointers_next.write_count = to_gray(pointers.write_slot + 1'b1);
     end
     if (slot_freed) pointers_next.freed = to_gray(to_binary(pointers.freed) + 1'b1);
-    pointers_next.outstanding = pointers.outstanding + COUNT_BITS'(commit) - COUNT_BITS'(slot_freed);
+    if (commit && !slot_freed) pointers_next.outstanding = pointers.outstanding + 1'b1;
+    if (slot_freed && !commit) pointers_next.outstanding = pointers.outstanding - 1'b1;
   end
 
   // Written only when a pointer moves, so that the adders feed the copies
   // through their write multiplexers and never straight from a carry chain.
+  // The outstanding count is stepped only when exactly one of commit and
+  // free happens, because a single adder of both would equal the held value
+  // in every other cycle and synthesis would drop the multiplexer.
   tmr_reg #(.WIDTH($bits(pointers_t)), .RESETTABLE(1'b0)) pointer_register (
     .clk(clk_proc), .reset(reset_proc), .write_enable(commit || slot_freed), .write_data(pointers_next),
     .value(pointers), .mismatch(write_mismatch)
   );
 
   // Every accept claims a FIFO slot when it is queued, so an accept is either
-  // stored whole or dropped here. The free-slot flag is a cycle old, which is
-  // safe because only an enqueue adds a claim and accepts are a frame apart.
+  // stored whole or dropped here. The free-slot flag is worked out from the
+  // voted counts in every cycle rather than kept in the queue register, whose
+  // copies a comparator's carry chain would otherwise drive directly.
   logic [COUNT_BITS:0] claims;
+  logic                room;
 
   assign queue_count  = queue.write - queue.read;
   assign claims       = (COUNT_BITS+1)'(pointers.outstanding) + (COUNT_BITS+1)'(queue_count)
                       + (COUNT_BITS+1)'(builder_busy);
   assign accept_taken = accept_proc && !proc_reset_voted;
   assign queue_full   = queue.write == {~queue.read[QUEUE_BITS], queue.read[QUEUE_BITS-1:0]};
-  assign enqueue      = accept_taken && queue.room && !queue_full
+  assign room         = claims < (COUNT_BITS+1)'(SLOTS);
+  assign enqueue      = accept_taken && room && !queue_full
                         && pointers.outstanding != COUNT_BITS'(SLOTS);
 
   // The ready flag lags the queue by a cycle. That is safe because the
@@ -496,16 +502,15 @@ module readout_unit
   // reset command holds it for longer.
   always_comb begin
     queue_next       = queue;
-    queue_next.room  = claims < (COUNT_BITS+1)'(SLOTS);
     queue_next.ready = queue.write != queue.read;
     if (enqueue) queue_next.write = queue.write + 1'b1;
     if (dequeue) queue_next.read  = queue.read + 1'b1;
     if (command_proc) queue_next.read = queue.write;
   end
 
-  // The free-slot flag starts set, so an accept in the first cycle after a
-  // reset is taken, and the check of the published slots covers that cycle.
-  localparam queue_t QUEUE_START = '{write: '0, read: '0, room: 1'b1, ready: 1'b0};
+  // An accept in the first cycle after a reset is taken, and the check of the
+  // published slots covers that cycle.
+  localparam queue_t QUEUE_START = '{write: '0, read: '0, ready: 1'b0};
 
   tmr_reg #(.WIDTH($bits(queue_t)), .INIT(QUEUE_START)) queue_register (
     .clk(clk_proc), .reset(reset_proc), .write_enable(1'b1), .write_data(queue_next),

@@ -176,3 +176,21 @@ bad-register: build
 
 clean:
 	rm -rf $(BUILD)
+
+# Line coverage of the CI run, built apart from the CI simulator, written to build/coverage for
+# the merge in tb/top
+COVERAGE ?= $(ROOT)/build/coverage
+COVERAGE_JOBS ?= 3
+COVERAGE_VFLAGS = --binary --timing --assert --coverage-line -Wall -Wno-fatal -j $(COVERAGE_JOBS) --timescale 1ps/1ps \
+                  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+                  --top-module tb_eth -CFLAGS -DVL_USER_STOP $(ROOT)/tb/top/coverage_stop.cpp $(HERE)/bench.vlt
+
+.PHONY: coverage
+
+coverage:
+	rm -f $(COVERAGE)/eth.dat
+	@status=0; \
+	$(MAKE) --no-print-directory ci BUILD=$(COVERAGE)/eth VFLAGS='$(COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/eth.dat $(PLUSARGS)" || status=1; \
+	test -s $(COVERAGE)/eth.dat || { echo "eth coverage: no eth.dat written"; status=1; }; \
+	test $$status -eq 0

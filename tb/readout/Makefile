@@ -133,3 +133,26 @@ ghost: build
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/*.log
+
+# Line coverage of the CI and late runs, built apart from the CI simulator. Each run writes its
+# own file in build/coverage for the merge in tb/top.
+COVERAGE ?= $(ROOT)/build/coverage
+COVERAGE_JOBS ?= 3
+COVERAGE_VFLAGS = --binary --timing --assert --coverage-line -Wall -Wno-fatal -j $(COVERAGE_JOBS) --timescale 1ps/1ps \
+                  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+                  --top-module tb_readout -CFLAGS -DVL_USER_STOP $(ROOT)/tb/top/coverage_stop.cpp $(HERE)/bench.vlt
+
+.PHONY: coverage
+
+coverage:
+	rm -f $(COVERAGE)/readout.dat $(COVERAGE)/readout_late.dat
+	@failures=0; \
+	$(MAKE) --no-print-directory ci BUILD=$(COVERAGE)/readout VFLAGS='$(COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/readout.dat $(PLUSARGS)" || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory late BUILD=$(COVERAGE)/readout VFLAGS='$(COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/readout_late.dat $(PLUSARGS)" || failures=$$((failures + 1)); \
+	for file in readout.dat readout_late.dat; do \
+	  test -s $(COVERAGE)/$$file || { echo "readout coverage: no $$file written"; failures=$$((failures + 1)); }; \
+	done; \
+	echo "readout coverage: $$failures step(s) failed"; \
+	test $$failures -eq 0

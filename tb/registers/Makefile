@@ -108,3 +108,27 @@ bad-count: build
 
 clean:
 	rm -rf $(BUILD)
+
+# Line coverage of the CI run, built apart from the CI simulator, written to build/coverage for
+# the merge in tb/top
+COVERAGE ?= $(ROOT)/build/coverage
+COVERAGE_JOBS ?= 3
+COVERAGE_CONFIG := $(COVERAGE)/registers/coverage.vlt
+COVERAGE_VFLAGS = --binary --timing --assert --coverage-line -Wall -Wno-fatal -j $(COVERAGE_JOBS) --timescale 1ps/1ps \
+                  --x-assign unique --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+                  --top-module tb_registers -CFLAGS -DVL_USER_STOP $(ROOT)/tb/top/coverage_stop.cpp $(HERE)/bench.vlt \
+                  $(COVERAGE_CONFIG)
+
+.PHONY: coverage
+
+# Verilator 5.046 writes C++ that does not compile (__Vfork_2__sync not declared) when the bench's
+# fork blocks carry line coverage, so the bench file is left without it.
+coverage:
+	rm -f $(COVERAGE)/registers.dat
+	mkdir -p $(dir $(COVERAGE_CONFIG))
+	printf '`verilator_config\ncoverage_off -file "*/tb/registers/tb_registers.sv"\n' > $(COVERAGE_CONFIG)
+	@status=0; \
+	$(MAKE) --no-print-directory ci BUILD=$(COVERAGE)/registers VFLAGS='$(COVERAGE_VFLAGS)' \
+	  PLUSARGS="+verilator+coverage+file+$(COVERAGE)/registers.dat $(PLUSARGS)" || status=1; \
+	test -s $(COVERAGE)/registers.dat || { echo "registers coverage: no registers.dat written"; status=1; }; \
+	test $$status -eq 0

@@ -360,3 +360,34 @@ netlist-bad: $(NETLIST_SIM)
 	else \
 	  echo "netlist-bad: changed byte not reported alone (exit status $$status)"; exit 1; \
 	fi
+
+# Line coverage of all five benches: the two above and the CI runs of the readout, MAC and
+# register map benches. A missing data file fails the merge rather than shrinking it.
+UNIT_BENCHES := readout eth registers
+ALL_COVERAGE_DATA := $(addprefix $(COVERAGE)/,top.dat proc.dat readout.dat readout_late.dat eth.dat registers.dat)
+
+.PHONY: coverage-all coverage-units coverage-merge-all
+
+coverage-all:
+	@failures=0; \
+	$(MAKE) --no-print-directory coverage-top || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory coverage-proc || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory coverage-units || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory coverage-merge-all || failures=$$((failures + 1)); \
+	echo "coverage of all benches: $$failures step(s) failed"; \
+	test $$failures -eq 0
+
+coverage-units:
+	@failures=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  $(MAKE) --no-print-directory -C $(ROOT)/tb/$$bench coverage COVERAGE=$(COVERAGE) \
+	    COVERAGE_JOBS=$(COVERAGE_JOBS) || failures=$$((failures + 1)); \
+	done; \
+	test $$failures -eq 0
+
+coverage-merge-all:
+	@for file in $(ALL_COVERAGE_DATA); do \
+	  test -s $$file || { echo "coverage: no data in $$file"; exit 2; }; \
+	done
+	verilator_coverage --write-info $(COVERAGE)/all_benches.info $(ALL_COVERAGE_DATA)
+	$(PYTHON) $(ROOT)/scripts/coverage_report.py --min $(COVERAGE_MIN) $(COVERAGE)/all_benches.info

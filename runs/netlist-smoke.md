@@ -62,3 +62,45 @@ block RAM's output registers, chip selects and cascading, and the
 multiplier's registers, are not modelled, since the netlist does not use
 them. The I/O cells are buffers, so pad behavior is not simulated, as in the
 RTL runs. Timing is not simulated.
+
+## Integrated design
+
+The netlist of the integrated design, with the readout unit, MAC and register
+map in `trigger_top`, was built but did not simulate. The block RAM model
+stops the run at time 0 because the readout event FIFO is mapped to DP16KD
+cells with 9-bit ports, a configuration that `tb/top/netlist_cells.sv` does
+not model. No frame was checked.
+
+The netlist was `build/pnr/netlist-run9.json` of 2026-12-20 22:53 UTC
+(SHA-256 55514359...), synthesized from the RTL of 2f145fc. The bench,
+models and Makefile were those of 5f0c593. The conversion was run by hand
+with the netlist named in the script's `NETLIST` variable, because the target
+converts only when `build/netlist` holds no converted netlist yet:
+
+    NETLIST=build/pnr/netlist-run9.json flow/netlist_sim.sh
+    make -C tb/top netlist NETLIST_JOBS=2 NETLIST_MODELS="..."
+
+The netlist contains five IDDRX1F cells for the RGMII receive data, and
+`tb/models/IDDRX1F.sv` is not in the Makefile's list of netlist models. The
+list was therefore given on the command line as the seven default models with
+`IDDRX1F.sv` added. A build with the default list was not tried.
+
+| Figure | Value |
+|---|---|
+| cells | 62,098 LUT4, 6,106 CCU2C, 74,706 TRELLIS_FF, 100 TRELLIS_DPR16X4, 99 DP16KD, 32 MULT18X18D, 5 IDDRX1F |
+| conversion | 23 s |
+| build | 1,729 s on two cores (550 s verilating, 1,072 s compiling) |
+| simulation | stopped at time 0, no summary line, target failed |
+
+The stop message was
+
+    %Fatal: netlist_cells.sv:62: Assertion failed in tb_top.dut.readout.fifo_ram.memory.0.0:
+      DP16KD tb_top.dut.readout.fifo_ram.memory.0.0: configuration not modelled
+
+Of the 99 block RAMs, the eight of `readout.fifo_ram` have `DATA_WIDTH_A` and
+`DATA_WIDTH_B` of 9. The others use the modelled configurations: 18-bit ports
+for the lane tables, cut store and readout ring banks, and 36-bit ports for
+the link rings and the MAC's request and reply buffers. The netlist test will
+run once the block RAM model covers 9-bit ports (2,048 rows of 9 bits) or the
+FIFO is mapped to wider ports. `make netlist-bad` was not run, since it uses
+the same simulator.

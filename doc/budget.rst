@@ -11,37 +11,45 @@ and every SECDED encoder and decoder counted in the unit that owns them.
 Whole design
 ------------
 
-From the whole-design synthesis of run 2 in ``runs/pnr-full.md``, with the
-three flip-flops of every triplicated bit kept apart. LUTs are LUT4 plus two
-per CCU2C carry cell. Cells are given to a unit by their names in the
-flattened netlist, which is approximate for logic shared between units (the
-schedule decode, for example, is named after the sequencer).
+From the whole-design synthesis of run 9 in ``runs/pnr-full.md`` (the
+integrated tree of commit 2f145fc, every unit built so far), with the three
+flip-flops of every triplicated bit kept apart. LUTs are LUT4 plus two per
+CCU2C carry cell and four per 16x4 LUT RAM. Cells are given to a unit by
+their names in the flattened netlist, which is approximate for logic shared
+between units.
 
-==============================  =======  =======  =======  =====  ========
-Unit                            LUTs     FFs      EBRs     Mults  Estimate
-==============================  =======  =======  =======  =====  ========
-Finder engines (8)              26,765   31,508   0        0      28,800
-Lanes (4)                       18,972   15,716   56       32     8,800
-Link units (6)                  19,985   15,117   12       0      5,400
-Frame register                  8,125    7,208    0        0
-Decision unit                   1,620    1,472    2        0      1,800
-Sequencer, ring reader          1,727    94       0        0
-Tick unit, decision buffer      338      248      0        0
-Control                         257      269      0        0
-Other                           459      379      0        0
-Total                           78,248   72,011   70       32     54,000
-Device                          83,640   83,640   208      156
-==============================  =======  =======  =======  =====  ========
+================================  =======  =======  =====  =====  ========
+Unit                              LUTs     FFs      EBRs   Mults  Estimate
+================================  =======  =======  =====  =====  ========
+Finder engines (8)                27,951   32,544   0      0      28,800
+Lanes (4)                         16,515   15,469   56     32     8,800
+Link units (6)                    12,374   8,396    12     0      5,400
+Frame register                    1,392    6,986    0      0
+Decision unit and buffer          1,973    1,568    3      0      1,800
+Readout unit                      2,838    1,461    24     0      2,000
+MAC and register master           4,016    3,586    4      0      2,500
+Register map, targets, counters   4,324    2,749    0      0      3,500
+Sequencer, ring reader, tick,     3,327    1,947    0      0
+control and the rest
+Total                             74,710   74,706   99     32     54,000
+Device                            83,640   83,640   208    156
+================================  =======  =======  =====  =====  ========
 
-The total is 94% of the device's LUTs before packing, and nextpnr needed
-84,852 logic cells (101%), so that design did not fit. The frame register,
-the lanes and the link units were then reduced (doc/frame.rst, doc/lane.rst,
-doc/link.rst). Run 4 of ``runs/pnr-full.md`` gives 58,758 LUTs, 65,583
-flip-flops, 70 EBRs and 32 multipliers for the whole design, packed into
-62,770 logic cells (75%). Its per-unit split has not been tabulated yet. The
-latency buffer and event builder, the MAC and register bus, and the spy
-memories are not built yet, and the requirements estimate them at 5,700 LUTs
-and 42 RAMs more.
+nextpnr packs this netlist into 79,268 logic cells (94 %) and 74,706
+flip-flops (89 %), and the heap placer failed its first legalisation on it
+(run 9). The main
+path alone (commit 4fd4bbd, without the readout unit, MAC and register map)
+packs into 75 % of the logic cells (run 8). The spy and playback memories
+are not built yet, and the requirements estimate them at 1,200 LUTs and
+12 RAMs more.
+
+The lanes, the link units, the MAC and the register map are 1.5 to 2.3 times
+their estimates. The causes are the triplicated state with its per-copy
+write multiplexers and shared voters, the SECDED encoders and decoders on
+every buffer and table port, and, in the lanes, the registered table and
+multiplier stages that closure at 120 MHz needed. The flip-flop count is the
+harder limit, because nextpnr-ecp5 allows only two set/reset lines per PLC
+tile and the copies of a register need their own resets.
 
 Unit figures
 ------------
@@ -70,7 +78,7 @@ unit with its hierarchy kept is 6,003 LUT4 against 2,035 with the copies
 merged. A 36-bit SECDED decoder costs 92 LUT4 and a 72-bit one 172
 (doc/library.rst).
 
-The largest savings under way are one scrub agent and decoder per lane instead
-of one per table, shared training logic in the link units, and a frame
-register without wide multiplexers. They are tracked in the README's known
-issues.
+The frame register without wide multiplexers, one scrub agent per lane and
+shared training logic in the link units brought the main path from 101 % to
+75 % of the logic cells. The reductions still needed for the whole design
+are tracked in the README's known issues.

@@ -59,8 +59,10 @@ A row whose test does not exist yet says so.
        designated counting read per buffer word.
      - Injection bench with adjacent pairs and the count check of the
        20,000-upset run.
-     - The finder bench injects 1,149 single upsets and sees each counted
-       exactly once. The 20,000-upset run is not built.
+     - Passed in the proc-core bench: 20,000 upsets over the 10,000-event
+       run, and 20,000 register upsets two to a cycle, are each counted
+       once (runs/upsets.md). The link, tick, ctrl and Ethernet domains are
+       outside that bench.
    * - 5
      - A bit error that turns tag 5 into 7 overwrites a slot still being
        read, and a stale slot is used as frame 5.
@@ -79,9 +81,10 @@ A row whose test does not exist yet says so.
        four bad frames in a row, and drift is followed on the known words.
      - Link bench: a single error costs exactly one frame, and a drift run
        completes without a retrain.
-     - Seen in the link unit's own smoke bench (not committed): one error
-       costs one frame, and a drift of 0.1 bit over 2,000 frames gives no
-       retrain. The independent link bench is not written.
+     - Pin-level bench: 16 failed drift probes cost 16 frames and no link
+       retrains over 300 frames at 0.2 ps/us. Above that drift a probe can
+       still cost a second frame (doc/link.rst). The independent link bench
+       is not written.
    * - 7
      - After a proc reset or a relock, the tick side launches decision bytes
        left from earlier frames.
@@ -102,8 +105,9 @@ A row whose test does not exist yet says so.
        checked by read-back.
      - Domain reset keeps configuration. Injection into the bridge during a
        write shows the read-back mismatch.
-     - A tick reset keeps L and the accept latency in the decision bench.
-       The register bus and its bridge injection are not built.
+     - A tick reset keeps L and the accept latency in the decision bench,
+       and the register bench checks that configuration survives each target
+       domain's reset. Injection into the bridge has not been run.
    * - 9
      - 240 hypothesis selects and counters and a 239-node compare tree need
        about 4,400 LUTs against 3,600.
@@ -120,8 +124,10 @@ A row whose test does not exist yet says so.
      - A bottom-up budget in the specification, no engine tables, 72-bit
        buffer words and no master copies.
      - Full synthesis utilization against the bottom-up budget.
-     - Run: the whole design needs 101% of the device's logic cells
-       (runs/pnr-full.md, run 2). Open.
+     - Run: the main path needs 75 % of the logic cells (runs/pnr-full.md,
+       run 8), and the whole design with the readout unit, MAC and register
+       map 94 % and 89 % of the flip-flops (run 9), which does not place.
+       Open (doc/budget.rst).
    * - 11
      - EBR clock-to-out, SECDED correction, routing to a DSP row and the
        multiplier need about 10.3 ns of the 11.1 ns cycle.
@@ -130,8 +136,8 @@ A row whose test does not exist yet says so.
        multiplier inputs, units closed alone a third faster than their
        clocks.
      - Out-of-context lane run at 120 MHz.
-     - Missed: 111 to 116 MHz against 120 MHz (runs/ooc-lane.md), worst
-       paths in the RAM wrapper's scrub write-back. Open.
+     - Passed: 133.2 to 133.8 MHz at grade 8 on four seeds
+       (runs/ooc-lane.md, run 12).
    * - 12
      - Two writes that narrow a cut straddle a frame boundary, and a write to
        L moves the launch time.
@@ -139,7 +145,8 @@ A row whose test does not exist yet says so.
      - A configure and a running state. The bus refuses writes that shape a
        decision while running.
      - Such a write while running gets an error reply.
-     - Not built (register bus).
+     - Passed in the register bench: 13 guarded addresses written while
+       running get status 3 and reach no target.
    * - 13
      - 64 frames of 120 segments need at least 7 EBRs, not 3.
      - Minor

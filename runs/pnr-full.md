@@ -4,7 +4,8 @@ The whole design (`trigger_top`, every unit built so far) is synthesized by
 `flow/synth.sh` (yosys 0.69, `read_slang`, `synth_ecp5 -nowidelut`) and placed
 and routed by `flow/pnr.sh` (nextpnr-ecp5 0.11.1, `--85k --package CABGA756
 --speed 8`, the board's LPF, no allow-fail or allow-unconstrained option).
-No run has yet reached routing. This record keeps every attempt.
+No run of the main path or of the whole design has finished placement. This
+record keeps every attempt.
 
 ## Run 1: first synthesis, copies merged
 
@@ -86,6 +87,21 @@ static placer's strict legalisation of 90,417 cells had not ended after 50
 minutes. Both were stopped. At this density neither placer finishes in a
 working session, so the area reduction comes before any further run.
 
+## Cause and fix after runs 2 and 3
+
+The lanes and the link units are two to four times their estimates. In the
+lanes, each of seven tables has its own two SECDED decoders, its own
+triplicated scrub agent and two EBRs. In the link units, every status counter
+is triplicated and the training logic is built once per pair. The frame
+register spent 8,125 LUT4 on multiplexers in front of four buses.
+
+The frame register is now built from shift rings (doc/frame.rst): 1,774
+instead of 11,050 LUT4 when synthesized alone, and about 8,000 LUT4 less
+inside the proc core. The lanes then got one scrub agent and one scrub decoder each, and the link
+units shared training logic and narrower status (run 4). The estimates are
+not targets to pad or cut to; the requirement is that the whole function
+fits and meets its clocks.
+
 ## Run 4: after the area work
 
 The CI synth-pack step on commit 75dd8ca (frame register rings, one scrub
@@ -100,34 +116,152 @@ check). nextpnr packs it into 75% of the logic cells:
 Commit 727ae7b, before the link change, packed into 75,634 logic cells (90%)
 and 72,909 flip-flops. This netlist has not been placed yet.
 
-## Cause and fix
+## Run 5: HEAD netlist at 75 %, region constraints on every copy cell
 
-The lanes and the link units are two to four times their estimates. In the
-lanes, each of seven tables has its own two SECDED decoders, its own
-triplicated scrub agent and two EBRs. In the link units, every status counter
-is triplicated and the training logic is built once per pair. The frame
-register spent 8,125 LUT4 on multiplexers in front of four buses.
+The netlist of commit f3b4be9 (the same RTL as 75dd8ca) was placed on four
+seeds side by side, static placer on seeds 1 to 3 and heap with three threads
+on seed 4. The region script stopped at once: it counted 2,344, 2,356 and
+2,341 copy flip-flops instead of equal numbers. The link units' proc-domain
+reset synchronizers leave their copy outputs open, so synthesis names the
+last stage of copies b and c after copy a's net. The run went on with the
+check reporting only.
 
-The frame register is now built from shift rings (doc/frame.rst): 1,774
-instead of 11,050 LUT4 when synthesized alone, and about 8,000 LUT4 less
-inside the proc core. Work is under way on the other two: one scrub agent and
-one scrub decoder per lane, and shared training logic and narrower status in
-the link units. The estimates are not targets
-to pad or cut to; the requirement is that the whole function fits and meets
-its clocks.
+The heap placer then failed its first legalisation:
+
+    ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_909$CCU2_COMB0'
+    of type 'TRELLIS_COMB' after 10001 attempts
+
+The region script constrained every cell with a copy's name, and synthesis
+names many merged cells after the copies, so one carry chain held cells of
+copies a and b and could go in neither region. With only the flip-flops
+constrained (run 5b), the heap placer failed on a flip-flop whose sync set
+line drives nothing else, and all three static seeds, and a fourth with no
+regions at all, stayed in strict legalisation for 30 to 45 minutes:
+
+    Info: Strict legalising 85985 cells...
+
+The netlist had 1,197 control sets (clock, set/reset, enable), 952 set/reset
+nets and 378 control sets of a single flip-flop. nextpnr-ecp5 allows two
+set/reset lines per PLC tile, so a flip-flop with a private sync reset takes
+a slice pair for itself, and at 78 % of the flip-flops the legaliser runs out
+of room for such cells.
+
+## Run 6: rare controls unmapped
+
+`flow/synth.sh` now runs `dfflegalize -mince 8 -minsrst 8` before synth_ecp5
+maps the flip-flops, so a sync reset or enable shared by fewer than eight
+flip-flops becomes D logic:
+
+| Netlist | LUT4 | CCU2C | FF | Control sets | Set/reset nets | Single-FF sets |
+|---|---|---|---|---|---|---|
+| Run 5 (f3b4be9) | 48,624 | 5,067 | 65,583 | 1,197 | 952 | 378 |
+| Run 6 (f3b4be9, unmapped below 8) | 48,975 | 5,035 | 65,576 | 386 | 229 | 19 |
+
+The three static seeds passed global placement and again did not leave
+strict legalisation, and the heap placer failed on another flip-flop. A new
+check of the netlist (`scripts/tmr_copies.py`) found the cause: the control
+unit's relock count is written every cycle, so its adder drives the three
+copies' flip-flops directly, nextpnr packs such flip-flops into the adder's
+slices, and no region can hold a chain with copies a, b and c. The placer
+searches for a legal place for that cluster without end.
+
+The relock count is now written only when a loss is seen, the link units
+take the proc reset from the top level instead of building their own
+synchronizers, and the copies are found from their output nets instead of
+cell names. `scripts/tmr_copies.py` runs before every placement and fails on
+an incomplete group or a carry chain shared by copies, so such a netlist
+stops with a message instead of hanging the placer.
+
+## Run 7: the integrated design
+
+With the readout unit, the MAC and the register map wired in, the integrated
+tree synthesized to 61,981 LUT4, 6,107 CCU2C and 74,702 flip-flops, and
+nextpnr packed it into 94 % of the logic cells:
+
+    Info:          TRELLIS_FF:   74702/  83640    89%
+    Info:        TRELLIS_COMB:   79153/  83640    94%
+
+The copy check found one more carry chain driving three copies (the readout
+pointer register). With those 18 flip-flops left unconstrained as a
+diagnostic, the heap placer failed its first legalisation at once, and the
+static seeds were stopped in global placement. The pointer register is now
+written only when a pointer moves.
+
+## Run 8: the main path after the fixes
+
+Commit 4fd4bbd (the main path: link units, proc core, tick and control, with
+the relock and reset fixes, before the readout unit, MAC and register map
+were added) synthesized in 27 minutes to 49,265 LUT4, 5,227 CCU2C,
+66,160 flip-flops, 70 DP16KD and 32 MULT18X18D. The copy check passes:
+
+    tmr_copies: 2515 copy groups, flip-flops a=2499 b=2499 c=2499
+    tmr_copies: PASS
+
+Placed with `flow/pnr.sh` on seeds 1 to 3 (static) and 4 (heap, three
+threads), and on seed 5 without regions (static):
+
+| Seed | Placer | Regions | Global placement | Strict legalisation |
+|---|---|---|---|---|
+| 1, 2, 3 | static | yes | 12 minutes | not finished after 90 minutes, stopped |
+| 5 | static | no | 11 minutes | not finished after 76 minutes, stopped |
+| 4 | heap, 3 threads | yes | | failed after 5 minutes |
+
+    Info: Strict legalising 86252 cells...
+
+    ERROR: Unable to find legal placement for cell
+    'timing.accept_latency_register.copy_c.state_TRELLIS_FF_Q_4' of type
+    'TRELLIS_FF' after 10001 attempts
+
+A second heap run with `--placer-heap-cell-placement-timeout 1` failed the
+same way (the limit stayed at 10,000 attempts per cell). The static
+legaliser places cells one at a time by random search around their global
+position and rips up weakly placed neighbours when the search radius grows,
+so at 78 % of the flip-flops, with two set/reset lines per PLC tile, it keeps
+displacing cells. It stops with an error only after eight times as many
+attempts as there are cells, which was not reached in 90 minutes. The run
+without regions behaved the same, so the region constraints are not the
+cause.
+
+The main path is therefore not placed either. What the device needs is fewer
+flip-flops and LUTs, not another placer setting: the finder engines hold
+32,544 flip-flops and the lanes 15,469 (doc/budget.rst).
+
+## Run 9: the integrated design after the pointer fix
+
+The integrated tree of commit 2f145fc synthesized to 62,098 LUT4,
+6,106 CCU2C, 74,706 flip-flops, 99 DP16KD and 32 MULT18X18D (79,268 logic
+cells, 94 %). The copy check fails on one more chain, the readout queue
+register's free-slot flag. The heap placer without regions failed its first
+legalisation after 8 minutes:
+
+    ERROR: Unable to find legal placement for cell
+    'processing.g_engine[7].engine_unit.gate[0]_TRELLIS_FF_Q_4' of type
+    'TRELLIS_FF' after 10001 attempts
+
+The whole design does not fit at this size. The per-unit figures are in
+the resource budget document.
+
+## Run 10: the integrated design after the carry-chain fixes
+
+The tree of commit 8b86020 synthesized to 62,031 LUT4, 6,098 CCU2C,
+74,703 flip-flops, 99 DP16KD and 32 MULT18X18D. The copy check now passes
+(3,696 groups, three copies each, no carry chain driving copies), and so does
+the shared-voter TMR check (682 groups, 3,423 bits). It was not placed,
+because it is larger than the run 9 netlist that the heap placer could not
+legalise.
 
 ## Placement picture
 
-The only design routed so far is the I/O shell with its stand-in core
-(seed 1, `flow/io/run.sh` settings, routed netlist written with `--write`).
-`runs/placement-io-shell.png` shows its 466 placed cells, one block per tile,
-drawn by `scripts/placement_png.py`: the link pairs and their DELAYF and
-IDDRX2F cells on the left and right banks, the RGMII and oscillator cells on
-the top banks, and the small stand-in logic between them. The whole design's
-picture follows its first finished run.
+No whole-design or main-path run finished placement, so there is no picture
+of either. `runs/placement-io-shell.png` shows the routed I/O shell with its
+stand-in core (seed 1, `flow/io/run.sh` settings), drawn by
+`scripts/placement_png.py`: the link pairs and their DELAYF and IDDRX2F
+cells on the left and right banks, the RGMII and oscillator cells on the top
+banks, and the small stand-in logic between them.
 
 ## Not checked
 
-No run reached routing, so no clock has a figure from the whole design, hold
-is unchecked, the TMR region script has not run on a whole netlist, and no
-bitstream was packed for the whole design (the I/O shell alone packs).
+No run of the main path or of the whole design finished placement, so no
+clock has a routed figure from either, hold is unchecked, the crossings'
+routed delays and the region placement of the copies have not been seen, and
+no bitstream was packed for the whole design (the I/O shell alone packs).

@@ -82,7 +82,7 @@ Each figure names the run or bench that made it and the commit it was made on.
 | Copy groups for the region constraints | pass | 3,696 groups, three copies each, no carry chain driving copies (run 10 netlist); main path 2,515 groups (run 8) | 8b86020 |
 | Whole design, synthesis and packing | runs, does not fit | 62,031 LUT4, 6,098 CCU2C, 74,703 flip-flops, 99 DP16KD, 32 MULT18X18D (run 10); run 9 packed into 79,268 of 83,640 logic cells (94 %) and 89 % of the flip-flops (runs/pnr-full.md; doc/budget.rst) | 8b86020 |
 | Whole design, place and route | not reached | the heap placer fails its first legalisation at 94 % (run 9) | 2f145fc |
-| Main path, place and route | not reached | 75 % of the logic cells and 78 % of the flip-flops; the static placer's strict legalisation did not finish in 90 minutes on three seeds (76 minutes without regions), and the heap placer failed its first legalisation (runs/pnr-full.md, run 8) | 4fd4bbd |
+| Main path, place and route | not reached | 75 % of the logic cells and 78 % of the flip-flops; the static placer's strict legalisation did not finish in 79 minutes on three seeds (65 minutes without regions), and the heap placer failed its first legalisation (runs/pnr-full.md, run 8) | 4fd4bbd |
 | CI (`make test` in a clean clone, empty HOME) | failed on one step, fixed | 16 steps passed, 1 listed miss, 1 unexpected failure (the shared-voter check judged a copy by its cell name, fixed in 5f0c593); 31 minutes 45 seconds | 2f145fc |
 | Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 3 do not build (doc/faults.rst, CI faults step) | 2f145fc |
 
@@ -91,7 +91,7 @@ Each figure names the run or bench that made it and the commit it was made on.
 Missed targets, failing tests and parts not yet built, each with its reason.
 
 1. **The whole design does not fit the device as built.** With the readout unit, the MAC and the register map added, synthesis gives 74,710 LUT4 equivalents and 74,706 flip-flops, which nextpnr packs into 94 % of the logic cells and 89 % of the flip-flops, and the heap placer fails its first legalisation (runs/pnr-full.md, run 9). The lanes (16,515), link units (12,374), MAC (4,016) and register map with its counters (4,324) are 1.5 to 2.3 times their estimates (doc/budget.rst). No clock of the whole design has a routed figure, hold is unchecked and no bitstream of the whole design exists.
-2. **The main path does not finish placement either.** Without the readout unit, MAC and register map (commit 4fd4bbd) the design packs into 75 % of the logic cells and 78 % of the flip-flops. Global placement takes 12 minutes, but the static placer's strict legalisation had not finished after 90 minutes on three seeds, nor after 76 minutes without the region constraints, and the heap placer fails its first legalisation (runs/pnr-full.md, run 8). Three attempts have missed this target: the area reduction from 101 % to 75 % of the logic cells (run 4), the unmapping of rare set/reset and enable controls (1,197 to 386 control sets, run 6), and the removal of carry chains that fed several copies (runs 6 to 8). The limit is flip-flop density under nextpnr's rule of two set/reset lines per PLC tile; the finder engines hold 32,544 flip-flops and the lanes 15,469 (doc/budget.rst), and the next step is to move the engines' snapshots and the frame register's rings out of flip-flops.
+2. **The main path does not finish placement either.** Without the readout unit, MAC and register map (commit 4fd4bbd) the design packs into 75 % of the logic cells and 78 % of the flip-flops. Global placement takes 12 minutes, but the static placer's strict legalisation had not finished after 79 minutes on three seeds, nor after 65 minutes without the region constraints, and the heap placer fails its first legalisation (runs/pnr-full.md, run 8). Three attempts have missed this target: the area reduction from 101 % to 75 % of the logic cells (run 4), the unmapping of rare set/reset and enable controls (1,197 to 386 control sets, run 6), and the removal of carry chains that fed several copies (runs 6 to 8). The limit is flip-flop density under nextpnr's rule of two set/reset lines per PLC tile; the finder engines hold 32,544 flip-flops and the lanes 15,469 (doc/budget.rst), and the next step is to move the engines' snapshots and the frame register's rings out of flip-flops.
 3. **Only one voter per triplicated bit survives synthesis.** read_slang flattens the design, so the flow keeps the three flip-flops apart with keep attributes and synthesis merges the three voters into one shared majority. The requirement that the copies stay distinct is met for the flip-flops; the plan's three voters per bit is not, because the library's three-voter register costs about 7.5 LUT4 per bit, which the device cannot afford (doc/budget.rst). The strict netlist check (tmr-check) is a listed miss; the shared-voter check must pass.
 4. **Lane tables use 14 EBRs per lane against the plan's 8**, because a 36-bit table with a scrub port takes two DP16KD in true dual-port mode; the device has EBRs to spare (99 of 208 used).
 5. **Link drift margin.** A failed drift probe costs only its own frame at the bench's drift of 0.2 ps/us. In 5,000-frame drift runs, frames lost beyond one per failed probe were 6 at 0.4 ps/us and 95 at 0.8 ps/us. `make -C tb/top hooks` fails: the dropped link needs about 2,400 frames to retrain and the run ends 1,650 frames after the drop, and a planted CRC error on a probe frame is counted twice by the bench. The board's links are synchronous to the reference, so the physical drift is far slower; nothing has been measured on hardware.

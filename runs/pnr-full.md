@@ -202,8 +202,8 @@ threads), and on seed 5 without regions (static):
 
 | Seed | Placer | Regions | Global placement | Strict legalisation |
 |---|---|---|---|---|
-| 1, 2, 3 | static | yes | 12 minutes | not finished after 90 minutes, stopped |
-| 5 | static | no | 11 minutes | not finished after 76 minutes, stopped |
+| 1, 2, 3 | static | yes | 12 minutes | not finished after 79 minutes, stopped |
+| 5 | static | no | 11 minutes | not finished after 65 minutes, stopped |
 | 4 | heap, 3 threads | yes | | failed after 5 minutes |
 
     Info: Strict legalising 86252 cells...
@@ -218,7 +218,7 @@ legaliser places cells one at a time by random search around their global
 position and rips up weakly placed neighbours when the search radius grows,
 so at 78 % of the flip-flops, with two set/reset lines per PLC tile, it keeps
 displacing cells. It stops with an error only after eight times as many
-attempts as there are cells, which was not reached in 90 minutes. The run
+attempts as there are cells, which was not reached in 79 minutes. The run
 without regions behaved the same, so the region constraints are not the
 cause.
 

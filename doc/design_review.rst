@@ -94,8 +94,9 @@ A row whose test does not exist yet says so.
        output enable in tick is cleared by any PLL-domain reset.
      - Proc reset in mid-traffic and a reference-loss run, checking every
        output frame.
-     - Proc resets in mid-traffic pass in the proc-core bench. The
-       reference-loss run has not been made.
+     - Proc resets in mid-traffic pass in the proc-core bench, and the
+       readout bench sees frames written before a proc reset read out as
+       empty events. The reference-loss run has not been made.
    * - 8
      - An upset in a single bridge register writes the same wrong value into
        all three shadow copies, unseen and uncounted.

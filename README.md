@@ -80,10 +80,10 @@ Each figure names the run or bench that made it and the commit it was made on.
 | LPF check against the pin plan, clock table and Trellis database | pass | tests/constraints | 2f145fc |
 | Netlist TMR check, shared-voter mode | pass | 682 groups, 3,423 bits, three flip-flops each (run 10 netlist) | 8b86020 |
 | Copy groups for the region constraints | pass | 3,696 groups, three copies each, no carry chain driving copies (run 10 netlist); main path 2,515 groups (run 8) | 8b86020 |
-| Whole design, synthesis and packing | runs, does not fit | 62,031 LUT4, 6,098 CCU2C, 74,703 flip-flops, 99 DP16KD, 32 MULT18X18D (run 10); run 9 packed into 79,268 of 83,640 logic cells (94 %) and 89 % of the flip-flops (runs/pnr-full.md; doc/budget.rst) | 8b86020 |
+| Whole design, synthesis and packing | runs, does not fit | 62,031 LUT4, 6,098 CCU2C, 74,703 flip-flops, 99 DP16KD, 32 MULT18X18D (run 10); packed into 79,173 of 83,640 logic cells (94 %) and 89 % of the flip-flops (CI synth-pack step; runs/pnr-full.md; doc/budget.rst) | 8b86020, 734498c |
 | Whole design, place and route | not reached | the heap placer fails its first legalisation at 94 % (run 9) | 2f145fc |
 | Main path, place and route | not reached | 75 % of the logic cells and 78 % of the flip-flops; the static placer's strict legalisation did not finish in 79 minutes on three seeds (65 minutes without regions), and the heap placer failed its first legalisation (runs/pnr-full.md, run 8) | 4fd4bbd |
-| CI (`make test` in a clean clone, empty HOME) | failed on one step, fixed | 16 steps passed, 1 listed miss, 1 unexpected failure (the shared-voter check judged a copy by its cell name, fixed in 5f0c593); 31 minutes 45 seconds | 2f145fc |
+| CI (`make test` in a clean clone, empty HOME) | pass | 18 steps passed, 1 listed miss (tmr-check), 0 unexpected; 29 minutes 37 seconds (synthesis and packing 29 minutes, four-state run 20 minutes) | 734498c |
 | Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 3 do not build (doc/faults.rst, CI faults step) | 2f145fc |
 
 ## Known issues
@@ -101,6 +101,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation.
 10. **Register map limits.** The count crossings' unprotected step registers can add one wrong step after an upset, and the tick unit's register done flag is a plain flip-flop, so an upset there stalls the tick bridge until a tick reset. The board number crosses to proc as a slowly changing level.
 11. **Netlist smoke test of the whole design fails** before its first frame: the integrated netlist builds (29 minutes), but the readout FIFO's block RAMs use 9-bit ports, which the bench's own DP16KD model (tb/top/netlist_cells.sv) does not cover, and IDDRX1F is missing from the target's model list (runs/netlist-smoke.md). The two-bench coverage target (`make -C tb/top coverage`) gives 84.5 % on the integrated tree; the five-bench target (`coverage-all`) gives 93.3 %.
-12. **CI takes longer than twenty minutes**, about 32 minutes in a clean clone, because whole-design synthesis and packing alone take about 31 minutes on one core and the four-state run 23 minutes.
+12. **CI takes longer than twenty minutes**, about 30 minutes in a clean clone, because whole-design synthesis and packing alone take about 29 minutes on one core and the four-state run about 20 minutes.
 13. **Edge clocks on the right side differ from the plan** where the fabric forces it, and nextpnr 0.11.1 does not write the edge-clock bridge's mode bit, so the flow patches the configuration before ecppack (doc/clocks.rst). Not tried on hardware.
 14. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents.

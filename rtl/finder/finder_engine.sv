@@ -1,11 +1,12 @@
 // Hough finder engine of one seed type.
 //
 // In every bus cycle we subtract the seed phi from the 12 segments, bin them
-// with the superlayer's offset and shift, and load the occupancy into the
-// register of that cycle's position in the pass. Each hypothesis adds one when
-// its bin is occupied, and finder_scan takes the counts when the pass ends.
-// Every control signal is a tap of one triplicated shift register of
-// bus_first, so the engine keeps no other state from one pass to the next.
+// with the superlayer's offset and shift, and hold the occupancy bitmap of that
+// cycle's position in the pass. When the last bitmap is in, all nine are copied
+// into a snapshot, and finder_scan counts the hits of each hypothesis from it
+// as it reads that hypothesis's chunk. Every control signal is a tap of one
+// triplicated shift register of bus_first, so the engine keeps no other state
+// from one pass to the next.
 module finder_engine
   import trigger_pkg::*;
   import trigger_constants_pkg::*;
@@ -31,7 +32,6 @@ module finder_engine
   localparam int HYPOTHESES = ROWS * N_DIP;
   localparam int U_BITS = 18;
   localparam int MAX_SHIFT = U_BITS - 6;
-  localparam int WORD_BITS = SEED_TYPE == 0 ? 4 : 5;
 
   function automatic int superlayer_at(int position);
     if (SEED_TYPE == 0 || position < INNER_POSITIONS) return position;
@@ -100,11 +100,9 @@ module finder_engine
     shift_next = '0;
     mask_next = '0;
     for (int k = 0; k < POSITIONS; k++) begin
-      if (mark[k]) begin
-        offset |= U_BITS'(BIN_OFFSET[SEED_TYPE][superlayer_at(k)]);
-        shift_next[BIN_SHIFT[SEED_TYPE][superlayer_at(k)]] = 1'b1;
-        mask_next |= {U_BITS{1'b1}} << (BIN_SHIFT[SEED_TYPE][superlayer_at(k)] + 5);
-      end
+      offset |= U_BITS'(BIN_OFFSET[SEED_TYPE][superlayer_at(k)]) & {U_BITS{mark[k]}};
+      shift_next |= (MAX_SHIFT + 1)'(mark[k]) << BIN_SHIFT[SEED_TYPE][superlayer_at(k)];
+      mask_next |= {U_BITS{mark[k]}} << (BIN_SHIFT[SEED_TYPE][superlayer_at(k)] + 5);
     end
   end
 
@@ -150,16 +148,19 @@ module finder_engine
     end
   end
 
+  // The decodes here and in the offset selection above are compares and
+  // AND-OR terms rather than shifts or ifs, because yosys turns the latter
+  // into synchronous resets, each on a set/reset net of its own.
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUS_SEGMENTS; i++) begin
-      high[i] <= 8'b1 << field[i][4:2];
-      low[i] <= {3'b000, in_range[i]} << field[i][1:0];
+      for (int b = 0; b < 8; b++) high[i][b] <= field[i][4:2] == 3'(b);
+      for (int b = 0; b < 4; b++) low[i][b] <= in_range[i] && field[i][1:0] == 2'(b);
     end
   end
 
-  // occupancy, one register per position, cleared outside its cycle
+  // occupancy bitmap of every position
   logic [31:0] occupancy;
-  logic [31:0] gate [POSITIONS];
+  logic [31:0] hold [POSITIONS];
 
   always_comb begin
     occupancy = '0;
@@ -170,70 +171,39 @@ module finder_engine
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < POSITIONS; k++)
-      gate[k] <= mark[k + 3] && cycle_valid[3]
-                 ? occupancy & ~({32{1'b1}} << BIN_COUNT[SEED_TYPE][superlayer_at(k)]) : '0;
+      if (mark[k + 3])
+        hold[k] <= occupancy & ~({32{1'b1}} << BIN_COUNT[SEED_TYPE][superlayer_at(k)])
+                   & {32{cycle_valid[3]}};
   end
 
-  // hypothesis counts
-  logic                 clear;
-  logic [WORD_BITS-1:0] total [HYPOTHESES];
+  // snapshot of the pass
+  // The copy is taken one edge after the last position is written, which is
+  // also the edge where the next pass writes hold[0], so this tap can't move
+  // later. The snapshot then lasts until the scan has read its last chunk.
+  localparam int SNAPSHOT_MARK = POSITIONS + 3;
 
-  assign clear = mark[4];
+  logic [31:0]          snapshot [POSITIONS];
+  logic [POSITIONS-1:0] terms [HYPOTHESES];
+
+  always_ff @(posedge clk) begin
+    if (mark[SNAPSHOT_MARK])
+      snapshot <= hold;
+  end
 
   for (genvar h = 0; h < HYPOTHESES; h++) begin : hypothesis
-    logic [POSITIONS-1:0] terms;
-
     for (genvar k = 0; k < POSITIONS; k++) begin : position
-      assign terms[k] = gate[k][HYP_POS[SEED_TYPE][superlayer_at(k)][h]];
-    end
-
-    if (SEED_TYPE == 0) begin : full
-      // The axial terms go first so that hypotheses of one curvature row
-      // share them when their bins agree.
-      logic       axial;
-      logic       hit;
-      logic [3:0] count;
-
-      assign axial = terms[0] | terms[3] | terms[6];
-
-      always_ff @(posedge clk) begin
-        hit <= axial | terms[1] | terms[2] | terms[4] | terms[5] | terms[7] | terms[8];
-        if (clear) count <= '0;
-        else count <= total[h];
-      end
-
-      assign total[h] = count + 4'(hit);
-    end else begin : split
-      // A7 seeds keep the inner and outer counts apart, so the inner count is
-      // in the snapshot without a second register per hypothesis.
-      logic       inner_hit;
-      logic       outer_hit;
-      logic [2:0] inner_count;
-      logic [1:0] outer_count;
-
-      always_ff @(posedge clk) begin
-        inner_hit <= |terms[INNER_POSITIONS-1:0];
-        outer_hit <= |terms[POSITIONS-1:INNER_POSITIONS];
-        if (clear) begin
-          inner_count <= '0;
-          outer_count <= '0;
-        end else begin
-          {outer_count, inner_count} <= total[h];
-        end
-      end
-
-      assign total[h] = {outer_count + 2'(outer_hit), inner_count + 3'(inner_hit)};
+      assign terms[h][k] = snapshot[k][HYP_POS[SEED_TYPE][superlayer_at(k)][h]];
     end
   end
 
   // seed of the pass for the scan
-  segment_t   seed_count;
-  logic [3:0] slot_count;
+  segment_t   seed_pass;
+  logic [3:0] slot_pass;
 
   always_ff @(posedge clk) begin
     if (mark[5]) begin
-      seed_count <= seed_hold;
-      slot_count <= slot_hold;
+      seed_pass <= seed_hold;
+      slot_pass <= slot_hold;
     end
   end
 
@@ -268,16 +238,17 @@ module finder_engine
   finder_scan #(
     .SEED_TYPE(SEED_TYPE),
     .DIPS(N_DIP),
-    .WORD_BITS(WORD_BITS),
+    .POSITIONS(POSITIONS),
+    .INNER_POSITIONS(INNER_POSITIONS),
     .MIN_HITS(MIN_HITS),
     .STEPS(SCAN_STEPS)
   ) scan (
     .clk(clk),
     .reset(reset_voted),
     .step(pass[PASS_BITS-1:MARKS-1]),
-    .total(total),
-    .seed(seed_count),
-    .seed_slot(slot_count),
+    .terms(terms),
+    .seed(seed_pass),
+    .seed_slot(slot_pass),
     .peak_valid(peak_valid),
     .peak(peak)
   );

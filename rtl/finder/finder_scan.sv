@@ -1,25 +1,27 @@
 // Argmax scan of the hypothesis counts of one pass.
 //
-// The counts are copied into a snapshot when the pass ends, and the next eight
-// cycles read it in chunks of three curvature rows. Each chunk finds its
-// maximum one bit per stage, then its first maximum and the neighbor
-// equalities, and the last stage keeps the first maximum over the chunks. A
-// curvature neighbor that lies in the next chunk is settled when that chunk
-// arrives, so no chunk is read twice. The stage enables are taps of the
-// engine's triplicated control chain.
+// The engine's snapshot gives every hypothesis one term bit per position, and
+// the scan reads the terms of three curvature rows per cycle, so the eight
+// chunks take eight cycles. Each chunk counts its terms, finds its maximum one
+// bit per stage, then its first maximum and the neighbor equalities, and the
+// last stage keeps the first maximum over the chunks. A curvature neighbor
+// that lies in the next chunk is settled when that chunk arrives, so no chunk
+// is read twice. The stage enables are taps of the engine's triplicated
+// control chain.
 module finder_scan
   import trigger_pkg::*;
 #(
   parameter int SEED_TYPE = 0,
   parameter int DIPS = 10,
-  parameter int WORD_BITS = 4,
+  parameter int POSITIONS = 9,
+  parameter int INNER_POSITIONS = 6,
   parameter int MIN_HITS = 6,
   parameter int STEPS = 17
 ) (
   input  logic                 clk,
   input  logic                 reset,
   input  logic [STEPS:0]       step,
-  input  logic [WORD_BITS-1:0] total [24*DIPS],
+  input  logic [POSITIONS-1:0] terms [24*DIPS],
   input  segment_t             seed,
   input  logic [3:0]           seed_slot,
   output logic                 peak_valid,
@@ -30,7 +32,6 @@ module finder_scan
   localparam int CHUNK_ROWS = 3;
   localparam int CHUNKS = ROWS / CHUNK_ROWS;
   localparam int LANES = CHUNK_ROWS * DIPS;
-  localparam int HYPOTHESES = ROWS * DIPS;
   localparam int BITS = 4;
 
   // Stage timing, in cycles after load. Chunk k is read at READ + k and
@@ -48,50 +49,75 @@ module finder_scan
 
   assign load = step[0];
 
-  // snapshot
-  logic [WORD_BITS-1:0] snapshot [HYPOTHESES];
-  segment_t             seed_snapshot;
-  logic [3:0]           slot_snapshot;
+  // seed of the pass
+  segment_t   seed_snapshot;
+  logic [3:0] slot_snapshot;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      snapshot <= total;
       seed_snapshot <= seed;
       slot_snapshot <= seed_slot;
     end
   end
 
   // chunk read
-  logic [WORD_BITS-1:0] word_next [LANES];
-  logic [WORD_BITS-1:0] word [LANES];
+  logic [POSITIONS-1:0] term_next [LANES];
+  logic [POSITIONS-1:0] term [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      word_next[i] = '0;
+      term_next[i] = '0;
       for (int k = 0; k < CHUNKS; k++)
-        word_next[i] |= snapshot[k * LANES + i] & {WORD_BITS{step[READ + k]}};
+        term_next[i] |= terms[k * LANES + i] & {POSITIONS{step[READ + k]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    word <= word_next;
+    term <= term_next;
   end
 
   // counts of the chunk
+  function automatic logic [1:0] full_add(logic a, logic b, logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [BITS-1:0] count_ones(logic [8:0] bits);
+    logic [1:0] lower, middle, upper, ones, twos;
+    logic       carry;
+
+    lower = full_add(bits[0], bits[1], bits[2]);
+    middle = full_add(bits[3], bits[4], bits[5]);
+    upper = full_add(bits[6], bits[7], bits[8]);
+    ones = full_add(lower[0], middle[0], upper[0]);
+    twos = full_add(lower[1], middle[1], upper[1]);
+    carry = twos[0] & ones[1];
+    return {twos[1] & carry, twos[1] ^ carry, twos[0] ^ ones[1], ones[0]};
+  endfunction
+
   logic [BITS-1:0]  value [BITS+1][LANES];
-  logic [2:0]       inner [BITS+1][LANES];
+  logic [1:0]       missing [BITS+1][LANES];
   logic [LANES-1:0] candidate [BITS+1];
   logic [BITS-1:0]  top [BITS+1];
 
+  // A7 lanes carry the missing inner count, 3 standing for more than two,
+  // because the record needs nothing else from the inner count. That keeps
+  // the lane pipeline one bit narrower. The code is written as logic, not as
+  // a case, so that synthesis puts no synchronous reset on the lane registers.
+  logic [BITS-1:0] inner_count [LANES];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++)
+      inner_count[i] = count_ones(9'(term[i][INNER_POSITIONS-1:0]));
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < LANES; i++) begin
-      if (SEED_TYPE == 0) begin
-        value[0][i] <= BITS'(word[i]);
-        inner[0][i] <= '0;
-      end else begin
-        value[0][i] <= BITS'(word[i][WORD_BITS-1:3]) + BITS'(word[i][2:0]);
-        inner[0][i] <= word[i][2:0];
-      end
+      value[0][i] <= count_ones(9'(term[i]));
+      if (SEED_TYPE == 0)
+        missing[0][i] <= '0;
+      else
+        missing[0][i] <= {~inner_count[i][2] | (inner_count[i][1:0] == 2'b00),
+                          ~inner_count[i][2] | inner_count[i][0]};
     end
   end
 
@@ -113,7 +139,7 @@ module finder_scan
       candidate[r+1] <= candidate[r] & (bit_set | {LANES{~any}});
       top[r+1] <= top[r] | (BITS'(any) << B);
       value[r+1] <= value[r];
-      inner[r+1] <= inner[r];
+      missing[r+1] <= missing[r];
     end
   end
 
@@ -122,7 +148,7 @@ module finder_scan
   logic [LANES-1:0] first;
   logic [LANES-1:0] equal;
   logic [BITS-1:0]  chunk_top;
-  logic [2:0]       chunk_inner [LANES];
+  logic [1:0]       chunk_missing [LANES];
 
   always_comb begin
     for (int i = 0; i < LANES; i++)
@@ -133,7 +159,7 @@ module finder_scan
     first <= first_next;
     equal <= candidate[BITS];
     chunk_top <= top[BITS];
-    chunk_inner <= inner[BITS];
+    chunk_missing <= missing[BITS];
   end
 
   // chunk result
@@ -143,7 +169,7 @@ module finder_scan
   logic [3:0]            dip_next;
   logic                  dip_up_next;
   logic                  curvature_up_next;
-  logic [2:0]            inner_next;
+  logic [1:0]            missing_next;
 
   always_comb begin
     for (int row = 1; row < CHUNK_ROWS; row++)
@@ -155,7 +181,7 @@ module finder_scan
       column_hit |= first[row * DIPS +: DIPS];
     dip_next = '0;
     for (int d = 0; d < DIPS; d++)
-      if (column_hit[d]) dip_next |= 4'(d);
+      dip_next |= 4'(d) & {4{column_hit[d]}};
 
     dip_up_next = 1'b0;
     for (int i = 0; i < LANES - 1; i++)
@@ -165,9 +191,9 @@ module finder_scan
     for (int i = 0; i < LANES - DIPS; i++)
       curvature_up_next |= first[i] & equal[i + DIPS];
 
-    inner_next = '0;
+    missing_next = '0;
     for (int i = 0; i < LANES; i++)
-      if (first[i]) inner_next |= chunk_inner[i];
+      if (first[i]) missing_next |= chunk_missing[i];
   end
 
   logic [BITS-1:0] result_top;
@@ -177,7 +203,7 @@ module finder_scan
   logic            result_curvature_up;
   logic [DIPS-1:0] result_last_row;
   logic [DIPS-1:0] result_first_row;
-  logic [2:0]      result_inner;
+  logic [1:0]      result_missing;
 
   always_ff @(posedge clk) begin
     result_top <= chunk_top;
@@ -187,7 +213,7 @@ module finder_scan
     result_curvature_up <= curvature_up_next;
     result_last_row <= first[(CHUNK_ROWS - 1) * DIPS +: DIPS];
     result_first_row <= equal[0 +: DIPS];
-    result_inner <= inner_next;
+    result_missing <= missing_next;
   end
 
   // first maximum over the chunks
@@ -201,7 +227,7 @@ module finder_scan
   always_comb begin
     chunk = '0;
     for (int k = 0; k < CHUNKS; k++)
-      if (step[RESULT + k]) chunk |= 3'(k);
+      chunk |= 3'(k) & {3{step[RESULT + k]}};
   end
 
   logic [BITS-1:0] best;
@@ -211,7 +237,7 @@ module finder_scan
   logic            best_dip_up;
   logic            best_curvature_up;
   logic [DIPS-1:0] pending;
-  logic [2:0]      best_inner;
+  logic [1:0]      best_missing;
 
   // A maximum in the last row of a chunk leaves its curvature neighbor
   // pending, and the next chunk settles it whether or not it wins.
@@ -224,7 +250,7 @@ module finder_scan
       best_dip_up <= result_dip_up;
       best_curvature_up <= result_curvature_up;
       pending <= chunk_last ? '0 : result_last_row;
-      best_inner <= result_inner;
+      best_missing <= result_missing;
     end else if (pending != '0) begin
       best_curvature_up <= result_top == best && (pending & result_first_row) != '0;
       pending <= '0;
@@ -244,15 +270,15 @@ module finder_scan
 
   // peak record
   logic [4:0] curvature;
-  logic [3:0] missing;
+  logic [3:0] missing_inner;
   logic       accepted;
   peak_t      record;
 
   always_comb begin
     curvature = {1'b0, best_chunk, 1'b0} + 5'(best_chunk) + 5'(best_row);
-    if (SEED_TYPE == 0) missing = 4'd9 - best;
-    else missing = 4'd6 - 4'(best_inner);
-    accepted = seed_scan.valid && best >= BITS'(MIN_HITS) && missing <= 4'd2;
+    if (SEED_TYPE == 0) missing_inner = 4'd9 - best;
+    else missing_inner = 4'(best_missing);
+    accepted = seed_scan.valid && best >= BITS'(MIN_HITS) && missing_inner <= 4'd2;
 
     record = '0;
     if (accepted) begin
@@ -262,7 +288,7 @@ module finder_scan
       record.curv_half_bin = {curvature, best_curvature_up};
       record.dip_half_bin = {best_dip, best_dip_up};
       record.hits = best;
-      record.missing_inner = missing[2:0];
+      record.missing_inner = missing_inner[2:0];
     end
   end
 

@@ -164,3 +164,70 @@ Copy B sits 27 columns from the voter, because nothing holds the copies together
 ## Not checked
 
 The flow script's own figures (8b) are not the design as built, because they merge the voters. Stress constants with 11 dip bins and the grade-6 figures of the new chain were not run. The paths into `bus_first`, `bus_valid` and out of `mismatch` are not timed out of context. The copies' region placement was not applied.
+
+## Run 9: occupancy bitmaps instead of counters
+
+The whole design did not place on the LFE5U-85F (the record of whole-design synthesis and place and route, run 9). It packed into 94% of the logic cells and 89% of the flip-flops, and the eight engines held 32,544 of those flip-flops and 27,951 LUT4 equivalents. Most of an engine's flip-flops were the 240 hypothesis counts (4 bits, or 3 and 2 bits for A7 engines, each with a synchronous clear), the registered hit of every hypothesis and the 240-count snapshot of the scan.
+
+The count of a hypothesis is the number of positions whose occupancy bitmap has the hypothesis's bit set, so we now keep the bitmaps and count when the scan reads them. Each position has a hold register of `NB` bits, loaded only at `mark[k + 3]`. At `mark[12]` all nine are copied into a snapshot. That is one edge after the last position is loaded and the same edge at which the next pass loads `hold[0]`, and the snapshot then lasts until the scan reads its last chunk at `pass[21]`. The chunk multiplexer of the scan selects nine term bits per lane instead of a count word, and the next stage adds them up with a tree of full adders into `value[0]`, so every scan stage, the 23-cycle latency and the ports are as before. A7 lanes carry the missing inner count in 2 bits (3 for more than two missing) instead of the 3-bit inner count, which takes 180 flip-flops off their lane pipeline.
+
+In the first synthesis of the new RTL the A10 engine still had at least 70 set/reset nets, against 100 before. Yosys makes a synchronous reset of any register input that is zero under some condition, and it did so for the one-hot bin decode, the hold registers, the offset and shift selection and the chunk and dip encoders, and in A7 engines for the missing code (30 more nets). We wrote those as compares and AND-OR terms. Each engine now has six set/reset nets (the three copy resets of the control chain, the voted reset of `peak_valid`, the zeroing of a rejected record and the clear of the pending neighbor) and 16 enable nets, and 151 of its flip-flops use a set/reset net. Before the change an engine had 100 (A10) or 75 (A7) set/reset nets, on 1,340 or 1,570 flip-flops, most of them the count clears, and 7 enable nets.
+
+Commands, with `SEED_TYPE=1` for A7. The model runs use `flow/ooc/finder_engine.f`, and the stress runs a copy of it that names the package written by `flow/ooc/finder_constants.py --kind stress --dips 10 --out build/h-finder/stress10`. The baseline is the previous RTL, run the same way.
+
+    flow/ooc/ooc.sh -t finder_engine -f flow/ooc/finder_engine.f -o build/h-finder/new-a10 \
+        -G SEED_TYPE=0 -s "1 2 3" -x --speed -x 8
+
+| Case | Variant | RTL | LUT4 | CCU2C | TRELLIS_FF | Fmax on seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|
+| model, D = 10 | A10 | before | 3,058 | 107 | 3,772 | 168.2, 175.9, 168.2 |
+| model, D = 10 | A10 | after | 1,548 | 107 | 1,695 | 188.0, 197.7, 172.6 |
+| model, D = 10 | A7 | before | 3,433 | 107 | 4,967 | 163.3, 161.9, 166.8 |
+| model, D = 10 | A7 | after | 1,687 | 107 | 2,060 | 178.3, 172.7, 186.8 |
+| stress, D = 10 | A10 | before | 3,758 | 119 | 4,092 | 134.8, 131.0, 152.2 |
+| stress, D = 10 | A10 | after | 3,078 | 119 | 2,370 | 166.7, 180.4, 175.4 |
+| stress, D = 10 | A7 | before | 4,101 | 119 | 5,384 | 164.4, 156.9, 143.5 |
+| stress, D = 10 | A7 | after | 3,181 | 119 | 2,730 | 183.4, 173.4, 181.8 |
+
+The "before" figures of the model constants are those of run 8b, seed for seed. As in run 8b, `ooc.sh` merges the voters of the control chain, so we also built the netlists that keep the copies apart, with the commands of run 8 (`--best-effort-hierarchy`) and three seeds. `check_tmr.py` passes on all of them (`35 groups, 35 bits, three flip-flops and three voters each`). The "before" rows are those of run 8c, which used four seeds.
+
+| Case | Variant | LUT4 before | LUT4 after | TRELLIS_COMB before | TRELLIS_COMB after | TRELLIS_FF before | TRELLIS_FF after | Fmax after, seeds 1, 2, 3 (MHz) |
+|---|---|---|---|---|---|---|---|---|
+| model, D = 10 | A10 | 3,233 | 1,714 | 3,505 | 1,986 | 3,772 | 1,695 | 176.5, 185.2, 184.9 |
+| model, D = 10 | A7 | 3,598 | 1,868 | 3,870 | 2,140 | 4,967 | 2,060 | 178.9, 183.4, 181.5 |
+| stress, D = 10 | A10 | 3,921 | 3,224 | 4,217 | 3,520 | 4,092 | 2,370 | 167.3, 174.3, 163.9 |
+| stress, D = 10 | A7 | 4,268 | 3,374 | 4,564 | 3,670 | 5,384 | 2,730 | 152.7, 145.9, 155.9 |
+| model, D = 11 | A10 | 3,499 | 1,811 | 3,771 | 2,083 | 4,041 | 1,749 | 174.9, 180.5, 176.3 |
+| model, D = 11 | A7 | 4,061 | 2,115 | 4,333 | 2,387 | 5,444 | 2,235 | 166.8, 175.0, 161.6 |
+
+With the model constants, four engines of each variant now need 14,328 LUT4 and 15,020 flip-flops out of context, against 27,324 and 34,956 before. The flip-flops that are left are mostly the input and binning registers (`word_in`, `word_base`, `u`, `high`, `low`, about 600), the lane pipeline of the scan (`value`, `candidate`, `first`, `equal`, 480, and 360 more for the A7 missing count), the hold registers and the snapshot (218 for A10 and 222 for A7 with the model constants, 576 with the stress constants), the registered lane terms (108 and 121, because yosys merges lanes whose terms are the same bits) and the 105 flip-flops of the control chain. We kept `word_in` and `word_base`. The seed is only valid with bus_first, so dropping either stage would put the seed subtraction of position 0 on the input ports.
+
+With the model constants the worst path is still the one of run 8, from a copy of a pass marker through copy A's voter and the offset selection into `base`. In the netlists that keep the copies, the chunk selects into the term registers come up as well, since each select now drives up to 270 multiplexers. From the stress constants, A10, seed 3:
+
+```
+Info:   clk-to-q  0.40  0.40 Source control_bit[17].stage.copy_c.state_TRELLIS_FF_Q.Q
+Info:    routing  1.99  2.38 Net control_bit[17].stage.state_c (50,17) -> (25,12)
+Info:      logic  0.18  2.56 Source control_bit[17].stage.copy_a.vote_LUT4_Z.F
+Info:    routing  1.14  3.70 Net control[17] (25,12) -> (17,3)
+...
+Info:      setup  0.00  6.10 Source scan.term_TRELLIS_FF_Q_57.DI
+Info: 1.29 ns logic, 4.81 ns routing
+Info: Max frequency for clock 'clk': 163.88 MHz (PASS at 120.00 MHz)
+```
+
+The finder testbench (`make -C tb/finder run`) and the proc-core testbench (`make -C tb/proc run`) pass against the model with the new RTL, and `verilator --lint-only -Wall` as in CI is clean.
+
+| Testbench | Run | Result |
+|---|---|---|
+| finder, `make -C tb/finder run` | 8 directed cases, 1,000 random frames, 200 at full occupancy, reset, 400 frames with upsets | 720, 16,000, 3,200, 15,968 and 6,400 peaks passed, 0 failed, 1,149 upsets and 1,149 flags |
+| finder, `run` self-checks | bad-input, upset-double | both caught, as required |
+| finder, `make -C tb/finder full` | the same with 10,000 random frames | 160,000 random and 159,968 reset peaks passed, 0 failed |
+| finder, `random occupancy reset upset` with `GENERATED` set to the model's constants for D = 11 | 300 and 60 frames | 4,800, 960, 4,768 and 960 peaks passed, 0 failed, 210 upsets and 210 flags |
+| finder, the same with `finder_constants.py --kind fine --dips 10` | 300 and 60 frames | 4,800, 960, 4,768 and 960 peaks passed, 0 failed, 210 upsets and 210 flags |
+| proc core, `make -C tb/proc run` | CI frames, bad input, self-tests, CI upset runs | 10,374 checks passed (4,800 peaks), 0 failed, 10 and 5 self-test cases caught, 51,884 checks passed in each upset run |
+
+The proc-core testbench measures the peak 32 cycles after the pass start, which is the 23-cycle latency after the ninth bus cycle, as before.
+
+### Not checked
+
+The whole design was not synthesized or placed again, so the saving there is only estimated from these figures. The copies' region placement was not applied, and the chunk-select path above has to be checked at the top level with the copies in their stripes. Stress constants with 11 dip bins were not run. Row F007 of the planted-fault table named the count clear. The table run then found its line gone and dropped the row, and row F010 was drawn from the engine in its place (doc/faults.rst).

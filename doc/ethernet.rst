@@ -25,7 +25,8 @@ The two buffers (``eth_buffer``) are block RAMs of 64-bit words stored as
 domain that fills it or to the one that empties it. A slot is handed over by
 toggling a triplicated flag, which the other domain sees through three
 synchronizer chains and a vote. Nothing else crosses between the domains
-except status pulses and the address registers that eth_rx copies.
+except status pulses and the eth_tx address registers, which eth_rx reads
+while a frame header arrives.
 
 The MAC runs at 1000 Mb/s only. It does not drive MDIO, so ``mdc`` and
 ``mdio`` stay idle and the PHY must come up from its strapped defaults in
@@ -179,9 +180,14 @@ For an ARP request, word 0 carries the sender hardware address and word 1
 the sender protocol address, and the count is zero.
 
 A word is encoded on its way into the RAM and corrected on its way out, four
-read cycles after the read. A write reaches the RAM at the third clock edge
+read cycles after the read. A write reaches the RAM at the first clock edge
 after it is presented to the buffer, and a slot is handed over only after its
-last write has landed.
+last write has landed. eth_rx presents registered words and ctrl runs at
+25 MHz, and the overall parity bit is taken from the data bits alone, so the
+encoder is three LUT levels deep and needs no register of its own. eth_tx decodes the
+reply buffer in two registered stages. ctrl reads the request buffer at
+25 MHz, so it holds the read address for two cycles instead and decodes the
+RAM word in one cycle, with the same latency.
 
 Register master
 ---------------
@@ -207,6 +213,15 @@ finished them) and readout events. When both are waiting they take turns, so
 a reply waits for at most one event and an event for at most one reply. Each
 frame is sent as a 7-byte preamble, the SFD, the frame, zero padding up to
 60 bytes and the FCS, and is followed by at least 12 idle bytes.
+
+The frame goes out of one 64-bit shift register. The 46 header bytes are
+loaded into it as six words, word ``k`` after body byte ``8 k - 1``, and the
+payload words follow from byte 46 on. The board's MAC and IPv4 address are
+copied into the frame in the first six preamble cycles, so a write to
+``mac_address`` or ``ip_address`` during a frame changes only the frames
+that follow. The IPv4 header checksum is added up one 16-bit term per cycle
+over the first body bytes and is ready long before byte 24, where it is
+sent.
 
 A reply whose header word is uncorrectable is not sent. A payload word that
 is uncorrectable, and an event that runs short, runs long or stalls in the
@@ -301,10 +316,8 @@ reply slot ready flags (2)         ctrl to eth_tx    triplicated toggle, ``tmr_s
 reply slot sent flags (2)          eth_tx to ctrl    triplicated toggle, ``tmr_sync``
 request buffer words               eth_rx to ctrl    RAM, written before the fill flag turns
 reply buffer words                 ctrl to eth_tx    RAM, written before the ready flag turns
-address change flag                eth_tx to eth_rx  triplicated toggle, ``tmr_sync``
-MAC and IPv4 address (80 bits)     eth_tx to eth_rx  held still and loaded two eth_rx cycles
-\                                                    after the flag is seen, so the routed
-\                                                    delay must stay below 16 ns
+MAC and IPv4 address (80 bits)     eth_tx to eth_rx  quasi-static, one byte registered per
+\                                                    eth_rx cycle during the frame header
 dropped-request pulse              eth_rx to ctrl    ``pulse_sync``, one per frame at most
 corrected, uncorrectable pulses    ctrl to eth_tx    ``pulse_sync``, one per ctrl cycle at most
 =================================  ================  ==========================================
@@ -312,6 +325,15 @@ corrected, uncorrectable pulses    ctrl to eth_tx    ``pulse_sync``, one per ctr
 Pulses from ctrl arrive at least four eth_tx cycles apart and eth_tx's own
 buffer reads are at least two apart. When both come in one cycle, the
 crossed pulse is passed on in the next cycle, so no count is lost.
+
+eth_rx keeps no copy of the board's addresses. It compares the destination
+MAC address and the target IPv4 address byte by byte with the eth_tx
+registers, which change only on a guarded write in the configure state. A
+frame that arrives while such a write lands may be judged against a mix of
+the old and the new address, and is then dropped or taken as it would be
+for one of them. The host sees this as the usual uncertainty about frames in
+flight during an address change. An address byte taken while it changes can
+go metastable, which again affects only that frame.
 
 Latency of a register reply
 ---------------------------
@@ -343,7 +365,7 @@ Resets
 =========  ============================================  ===========================
 Domain     Reset clears                                  Keeps
 =========  ============================================  ===========================
-eth_rx     the frame being received, which is lost       slot flags, address copy
+eth_rx     the frame being received, which is lost       slot flags
 ctrl       the request being run, which runs again from  slot flags
 \          its first operation, so its writes may be
 \          done twice
@@ -363,14 +385,18 @@ Protection
 
 Every state machine, counter, slot flag and address register is a
 ``tmr_reg``. The state machines are one-hot. The buffers carry SECDED.
-Frame fields, the CRC, the byte pipelines and the bus address and data
-registers are datapath registers and can spoil one frame or one operation.
+Frame fields, the CRC and checksum, the byte pipelines, the flags that
+eth_rx and eth_tx register a cycle ahead of their state, and the request
+buffer's output word, which drives the bus address and data, are datapath
+registers and can spoil one frame or one operation. One flag ends the
+fetch, preamble, FCS and gap of eth_tx and also hands a reply slot back, so
+an upset in it can cut a phase short but never keeps a slot from ctrl.
 
 =====  ========  ==============================================================
 Bit    Domain    ``mismatch`` source
 =====  ========  ==============================================================
 0      eth_rx    receive state: phase, position, operation count, slot
-1      eth_rx    slot flags and the copy of the MAC and IPv4 address
+1      eth_rx    slot flags
 2      ctrl      register master state, including ``bus_request``
 3      ctrl      slot flags of both buffers
 4      eth_tx    frame state, arbitration and ``reg_`` answer
@@ -385,8 +411,13 @@ per upset.
 Results
 -------
 
-The out-of-context run is recorded in ``runs/ooc-ethernet.md``. Both 125 MHz
-clocks close 167 MHz at grade 8 on every seed that was run, also with the
-triplicated copies kept as the whole-design flow keeps them. The unit then
-takes 3,712 LUT4, 277 CCU2C and 3,593 flip-flops (4,266 LUT4 equivalents) and
-4 block RAMs, well above the requirements' 2,500 LUTs for this unit.
+The out-of-context runs are recorded in the run record of the MAC unit. Both
+125 MHz clocks close 167 MHz at grade 8 on seeds 1 to 3, also with the
+triplicated copies kept as the whole-design flow keeps them. ctrl is held to
+33.3 MHz there, a third above its 25 MHz, because the request buffer's
+one-cycle decode runs at about 90 MHz. With kept copies the unit takes
+3,364 LUT4, 218 CCU2C and 2,445 flip-flops (3,800 LUT4 equivalents) and
+4 block RAMs. That is 11 % fewer LUT4 equivalents and 32 % fewer
+flip-flops than before the buffers, the transmit header and the address
+copy were reworked, and still above the requirements' 2,500 LUTs for this
+unit.

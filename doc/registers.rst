@@ -474,3 +474,25 @@ takes 677 LUT4, 50 CCU2C and 346 TRELLIS_FF and ``link_registers`` 124
 LUT4. The 32-bit cut words cost the decision unit one more DP16KD (three
 instead of two, because a 39-bit codeword needs three 18-bit ports), 127
 LUT4 and 21 TRELLIS_FF.
+
+A write to a counter reads back this cycle's increment, which is the
+cleared value, so neither the register map nor ``proc_registers``
+multiplexes the next count of every counter into the reply. That saves LUTs
+and changes nothing at any port. With the keep attributes, synthesized alone
+with yosys 0.69, the figures before and after this are:
+
+=====================  ==================  ==================  ==========
+Module                 LUT4 before         LUT4 after          TRELLIS_FF
+=====================  ==================  ==================  ==========
+``register_map``       1,664 and 193 CCU2C 1,567 and 193 CCU2C 1,642
+``proc_registers``     677 and 50 CCU2C    538 and 50 CCU2C    346
+``link_registers``     129                 129                 0
+=====================  ==================  ==================  ==========
+
+``make -C tb/registers run`` gives the same log as before (896 checks, five
+self-test cases caught). The flip-flops did not change. Of the 1,642 in the
+register map, 768 are the copies of the 256 triplicated bits and about 800
+are the payload, answer and synchronizer registers of the five bridges and
+the input, step and hold registers of the six count crossings. A third less
+would need fewer or narrower counters, fewer crossings, or a bridge without
+its own payload register.

@@ -5,14 +5,11 @@
 // go into a free slot of the request buffer: operations as they arrive, and
 // the three header words once the frame has passed every check. A slot is
 // handed to ctrl by toggling its fill flag, and it comes back when ctrl
-// toggles the matching taken flag. The board addresses are a triplicated copy
-// of the eth_tx registers, reloaded after every toggle of config_toggle.
+// toggles the matching taken flag. The destination MAC and IPv4 addresses are
+// compared byte by byte with the eth_tx registers as they arrive.
 module eth_receive
   import eth_pkg::*;
-#(
-  parameter logic [47:0] MAC_DEFAULT = 48'h02_4C_31_54_4B_00,
-  parameter logic [31:0] IP_DEFAULT  = 32'hC0_A8_01_64
-) (
+(
   input  logic        clk,
   input  logic [2:0]  reset,
 
@@ -22,7 +19,6 @@ module eth_receive
 
   input  logic [47:0] board_mac,
   input  logic [31:0] board_ip,
-  input  logic        config_toggle,
 
   output logic [1:0]  filled,
   input  logic [1:0]  taken,
@@ -47,13 +43,17 @@ module eth_receive
   logic [7:0] data_in;
   logic       valid_in;
   logic       error_in;
+  logic       sfd_in;
+  logic       preamble_in;
 
   initial valid_in = 1'b0;
 
   always_ff @(posedge clk) begin
-    data_in  <= rx_data;
-    valid_in <= rx_valid;
-    error_in <= rx_error;
+    data_in     <= rx_data;
+    sfd_in      <= rx_data == SFD_BYTE;
+    preamble_in <= rx_data == PREAMBLE_BYTE;
+    valid_in    <= rx_valid;
+    error_in    <= rx_error;
   end
 
   // receive state
@@ -89,24 +89,17 @@ module eth_receive
     .value(state), .mismatch(mismatch[0])
   );
 
-  // slot handshake and address copy, kept through a reset
+  // slot handshake, kept through a reset
   typedef struct packed {
-    logic [1:0]  filled;
-    logic        pointer;
-    logic        config_seen;
-    logic        config_load;
-    logic [47:0] mac;
-    logic [31:0] ip;
+    logic [1:0] filled;
+    logic       pointer;
   } link_t;
 
-  localparam logic [$bits(link_t)-1:0] LINK_INIT = {5'd0, MAC_DEFAULT, IP_DEFAULT};
+  link_t      link;
+  link_t      link_next;
+  logic [1:0] taken_sync;
 
-  link_t link;
-  link_t link_next;
-  logic  [1:0] taken_sync;
-  logic        config_sync;
-
-  tmr_reg #(.WIDTH($bits(link_t)), .INIT(LINK_INIT), .RESETTABLE(1'b0)) link_state (
+  tmr_reg #(.WIDTH($bits(link_t)), .INIT('0), .RESETTABLE(1'b0)) link_state (
     .clk, .reset, .write_enable(1'b1), .write_data(link_next),
     .value(link), .mismatch(mismatch[1])
   );
@@ -115,25 +108,23 @@ module eth_receive
     .clk, .data_in(taken), .data_out(taken_sync)
   );
 
-  tmr_sync #(.STAGES(2)) config_crossing (
-    .clk, .data_in(config_toggle), .data_out(config_sync)
-  );
-
   assign filled = link.filled;
 
-  // field decode, registered with the byte
+  // Field decode, registered with the byte. A mask is all ones or zeros,
+  // except that the IPv4 flags byte checks only its low six bits.
   logic       in_body;
   logic [7:0] arp_expect;
-  logic [7:0] arp_mask;
+  logic       arp_check;
   logic [7:0] ip_expect;
-  logic [7:0] ip_mask;
+  logic       ip_high;
+  logic       ip_low;
   logic       early;
   logic [5:0] field;
 
   logic sfd;
 
   assign in_body = state.phase[BODY] && valid_in;
-  assign sfd     = (state.phase[IDLE] || state.phase[PREAMBLE]) && valid_in && data_in == SFD_BYTE;
+  assign sfd     = (state.phase[IDLE] || state.phase[PREAMBLE]) && valid_in && sfd_in;
 
   // The byte waits a cycle with a plain copy of its position, so the decode
   // starts from flip-flops and not from the voters.
@@ -154,27 +145,27 @@ module eth_receive
   assign early = early_middle;
   assign field = position_middle[5:0];
 
-  // ARP request and IPv4 header contents by position. Addresses are captured
-  // and compared once the frame has ended.
+  // ARP request and IPv4 header contents by position
   always_comb begin
     arp_expect = '0;
-    arp_mask   = '0;
+    arp_check  = 1'b0;
     ip_expect  = '0;
-    ip_mask    = '0;
+    ip_high    = 1'b0;
+    ip_low     = 1'b0;
     if (early)
       case (field)
-        6'd14: begin arp_mask = 8'hFF; ip_expect = 8'h45; ip_mask = 8'hFF; end
-        6'd15: begin arp_expect = 8'h01; arp_mask = 8'hFF; end
-        6'd16: begin arp_expect = 8'h08; arp_mask = 8'hFF; end
-        6'd17: arp_mask = 8'hFF;
-        6'd18: begin arp_expect = 8'h06; arp_mask = 8'hFF; end
-        6'd19: begin arp_expect = 8'h04; arp_mask = 8'hFF; end
+        6'd14: begin arp_check = 1'b1; ip_expect = 8'h45; {ip_high, ip_low} = 2'b11; end
+        6'd15: begin arp_expect = 8'h01; arp_check = 1'b1; end
+        6'd16: begin arp_expect = 8'h08; arp_check = 1'b1; end
+        6'd17: arp_check = 1'b1;
+        6'd18: begin arp_expect = 8'h06; arp_check = 1'b1; end
+        6'd19: begin arp_expect = 8'h04; arp_check = 1'b1; end
         // fragments are refused, DF is allowed
-        6'd20: begin arp_mask = 8'hFF; ip_mask = 8'h3F; end
-        6'd21: begin arp_expect = 8'h01; arp_mask = 8'hFF; ip_mask = 8'hFF; end
-        6'd23: begin ip_expect = 8'h11; ip_mask = 8'hFF; end
-        6'd36: begin ip_expect = REGISTER_PORT[15:8]; ip_mask = 8'hFF; end
-        6'd37: begin ip_expect = REGISTER_PORT[7:0]; ip_mask = 8'hFF; end
+        6'd20: begin arp_check = 1'b1; ip_low = 1'b1; end
+        6'd21: begin arp_expect = 8'h01; arp_check = 1'b1; {ip_high, ip_low} = 2'b11; end
+        6'd23: begin ip_expect = 8'h11; {ip_high, ip_low} = 2'b11; end
+        6'd36: begin ip_expect = REGISTER_PORT[15:8]; {ip_high, ip_low} = 2'b11; end
+        6'd37: begin ip_expect = REGISTER_PORT[7:0]; {ip_high, ip_low} = 2'b11; end
         default: ;
       endcase
   end
@@ -182,9 +173,10 @@ module eth_receive
   logic       body_byte;
   logic [7:0] byte_value;
   logic [7:0] byte_arp_expect;
-  logic [7:0] byte_arp_mask;
+  logic       byte_arp_check;
   logic [7:0] byte_ip_expect;
-  logic [7:0] byte_ip_mask;
+  logic       byte_ip_high;
+  logic       byte_ip_low;
   logic       at_destination;
   logic       at_source;
   logic       at_type;
@@ -203,6 +195,29 @@ module eth_receive
   logic       odd;
   logic       frame_start;
   logic [16:0] payload_limit;
+  logic [7:0] mac_byte;
+  logic [7:0] ip_byte;
+
+  // The eth_tx registers change only on a guarded write, so they are read
+  // here without a copy. A frame that arrives during such a write may be
+  // judged against a mix of the old and new address.
+  always_ff @(posedge clk) begin
+    case (field[2:0])
+      3'd0:    mac_byte <= board_mac[47:40];
+      3'd1:    mac_byte <= board_mac[39:32];
+      3'd2:    mac_byte <= board_mac[31:24];
+      3'd3:    mac_byte <= board_mac[23:16];
+      3'd4:    mac_byte <= board_mac[15:8];
+      default: mac_byte <= board_mac[7:0];
+    endcase
+    // target address bytes 30 to 33 (IPv4) and 38 to 41 (ARP)
+    case (field[1:0])
+      2'd2:    ip_byte <= board_ip[31:24];
+      2'd3:    ip_byte <= board_ip[23:16];
+      2'd0:    ip_byte <= board_ip[15:8];
+      default: ip_byte <= board_ip[7:0];
+    endcase
+  end
 
   initial body_byte = 1'b0;
 
@@ -210,9 +225,10 @@ module eth_receive
     body_byte         <= body_middle;
     byte_value        <= byte_middle;
     byte_arp_expect   <= arp_expect;
-    byte_arp_mask     <= arp_mask;
+    byte_arp_check    <= arp_check;
     byte_ip_expect    <= ip_expect;
-    byte_ip_mask      <= ip_mask;
+    byte_ip_high      <= ip_high;
+    byte_ip_low       <= ip_low;
     at_destination    <= early && field < 6'd6;
     at_source         <= early && field >= 6'd6 && field < 6'd12;
     at_type           <= early && (field == 6'd12 || field == 6'd13);
@@ -235,11 +251,12 @@ module eth_receive
   // frame checks and captured fields, valid for one frame
   logic [31:0] crc;
   logic        errored;
-  logic [47:0] destination_mac;
-  logic [31:0] target_ip;
+  logic        to_board;
+  logic        to_all;
+  logic        target_good;
   logic        arp_fields;
   logic        ip_fields;
-  logic [15:0] ether_type;
+  logic        type_high;
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [47:0] peer_mac;
@@ -255,34 +272,42 @@ module eth_receive
   logic        is_arp;
   logic        is_ip;
 
-  assign is_arp = ether_type == 16'h0806;
-  assign is_ip  = ether_type == 16'h0800;
-
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      crc        <= '1;
-      errored    <= 1'b0;
-      arp_fields <= 1'b1;
-      ip_fields  <= 1'b1;
-      sum        <= '0;
+      crc         <= '1;
+      errored     <= 1'b0;
+      arp_fields  <= 1'b1;
+      ip_fields   <= 1'b1;
+      to_board    <= 1'b1;
+      to_all      <= 1'b1;
+      target_good <= 1'b1;
+      sum         <= '0;
     end else if (body_byte) begin
       crc        <= crc32_byte(crc, byte_value);
-      arp_fields <= arp_fields && ((byte_value ^ byte_arp_expect) & byte_arp_mask) == '0;
-      ip_fields  <= ip_fields && ((byte_value ^ byte_ip_expect) & byte_ip_mask) == '0;
+      arp_fields <= arp_fields && (!byte_arp_check || byte_value == byte_arp_expect);
+      ip_fields  <= ip_fields && (!byte_ip_high || byte_value[7:6] == byte_ip_expect[7:6])
+                             && (!byte_ip_low || byte_value[5:0] == byte_ip_expect[5:0]);
       if (at_checksum && odd) sum <= sum + 20'({high_byte, byte_value});
+      if (at_destination) begin
+        to_board <= to_board && byte_value == mac_byte;
+        to_all   <= to_all && byte_value == 8'hFF;
+      end
+      if ((at_ip_target && is_ip) || (at_arp_target && is_arp))
+        target_good <= target_good && byte_value == ip_byte;
     end
 
     if (in_body && error_in) errored <= 1'b1;
 
     if (body_byte) begin
       high_byte <= byte_value;
-      if (at_destination) destination_mac <= {destination_mac[39:0], byte_value};
-      if ((at_ip_target && is_ip) || (at_arp_target && is_arp))
-        target_ip <= {target_ip[23:0], byte_value};
       if (at_source || (at_arp_sender_mac && is_arp)) peer_mac <= {peer_mac[39:0], byte_value};
       if ((at_ip_source && is_ip) || (at_arp_sender_ip && is_arp))
         peer_ip <= {peer_ip[23:0], byte_value};
-      if (at_type)       ether_type      <= {ether_type[7:0], byte_value};
+      if (at_type && !odd) type_high <= byte_value == 8'h08;
+      if (at_type && odd) begin
+        is_arp <= type_high && byte_value == 8'h06;
+        is_ip  <= type_high && byte_value == 8'h00;
+      end
       if (at_ip_length)  ip_length       <= {ip_length[7:0], byte_value};
       if (at_port)       peer_port       <= {peer_port[7:0], byte_value};
       if (at_udp_length) udp_length      <= {udp_length[7:0], byte_value};
@@ -316,32 +341,26 @@ module eth_receive
     if (word_done && !state.expect_data) address_word <= full_word[30:0];
 
   // frame verdict
-  logic [15:0] ip_expected;
   logic [16:0] frame_needed;
-  logic        lengths_agree;
+  logic        udp_fits;
+  logic        ip_agrees;
 
   // The frame holds the IPv4 packet and the FCS, and the UDP length matches.
   always_ff @(posedge clk) begin
-    ip_expected   <= udp_length + 16'd20;
     frame_needed  <= 17'(ip_length) + 17'd18;
-    lengths_agree <= udp_length >= 16'd12 && udp_length[1:0] == 2'd0 && ip_length == ip_expected;
+    udp_fits      <= udp_length >= 16'd12 && udp_length[1:0] == 2'd0;
+    ip_agrees     <= ip_length == udp_length + 16'd20;
   end
 
   logic fcs_good;
   logic length_good;
   logic arp_length_good;
   logic count_good;
-  logic to_board;
-  logic to_all;
-  logic target_good;
 
   always_ff @(posedge clk) begin
-    to_board        <= destination_mac == link.mac;
-    to_all          <= destination_mac == '1;
-    target_good     <= target_ip == link.ip;
     count_good      <= !state.expect_data && state.operations <= 8'(MAX_OPERATIONS);
     fcs_good        <= crc == CRC_RESIDUE;
-    length_good     <= lengths_agree && 17'(state.position) >= frame_needed;
+    length_good     <= udp_fits && ip_agrees && 17'(state.position) >= frame_needed;
     arp_length_good <= state.position >= 11'd46;
   end
 
@@ -377,6 +396,14 @@ module eth_receive
     operation_space <= state.operations < 8'(MAX_OPERATIONS);
   end
 
+  // The position stops at 2047. In the body it only counts up from zero, so
+  // it is full exactly when it was at 2046 or more with a byte in the cycle
+  // before.
+  logic position_full;
+
+  always_ff @(posedge clk)
+    position_full <= state.phase[BODY] && valid_in && state.position[10:1] == '1;
+
   // sequence
   logic slot_open;
 
@@ -390,24 +417,24 @@ module eth_receive
     state_next.phase = '0;
 
     if (state.phase[IDLE]) begin
-      if (!valid_in)                       state_next.phase[IDLE]     = 1'b1;
-      else if (data_in == PREAMBLE_BYTE)   state_next.phase[PREAMBLE] = 1'b1;
-      else if (data_in == SFD_BYTE)        state_next.phase[BODY]     = 1'b1;
-      else                                 state_next.phase[SKIP]     = 1'b1;
+      if (!valid_in)         state_next.phase[IDLE]     = 1'b1;
+      else if (preamble_in)  state_next.phase[PREAMBLE] = 1'b1;
+      else if (sfd_in)       state_next.phase[BODY]     = 1'b1;
+      else                   state_next.phase[SKIP]     = 1'b1;
     end
 
     if (state.phase[PREAMBLE]) begin
-      if (!valid_in)                       state_next.phase[IDLE]     = 1'b1;
-      else if (data_in == SFD_BYTE)        state_next.phase[BODY]     = 1'b1;
-      else if (data_in == PREAMBLE_BYTE)   state_next.phase[PREAMBLE] = 1'b1;
-      else                                 state_next.phase[SKIP]     = 1'b1;
+      if (!valid_in)         state_next.phase[IDLE]     = 1'b1;
+      else if (sfd_in)       state_next.phase[BODY]     = 1'b1;
+      else if (preamble_in)  state_next.phase[PREAMBLE] = 1'b1;
+      else                   state_next.phase[SKIP]     = 1'b1;
     end
 
     if (state.phase[BODY]) begin
       if (!valid_in) state_next.phase[CLOSE] = 1'b1;
       else begin
         state_next.phase[BODY] = 1'b1;
-        if (state.position != '1) state_next.position = state.position + 1'b1;
+        if (!position_full) state_next.position = state.position + 1'b1;
       end
     end
 
@@ -449,23 +476,12 @@ module eth_receive
     if (emit && operation_room) state_next.operations = state.operations + 1'b1;
   end
 
-  // handshake and address copy
+  // handshake
   always_comb begin
     link_next = link;
-
     if (state.phase[COMMIT]) begin
-      link_next.filled = link.filled ^ (state.slot ? 2'b10 : 2'b01);
-      link_next.pointer            = !state.slot;
-    end
-
-    // The eth_tx value has been stable for two cycles when it is loaded.
-    if (link.config_load) begin
-      link_next.config_load = 1'b0;
-      link_next.mac         = board_mac;
-      link_next.ip          = board_ip;
-    end else if (config_sync != link.config_seen) begin
-      link_next.config_seen = config_sync;
-      link_next.config_load = 1'b1;
+      link_next.filled  = link.filled ^ (state.slot ? 2'b10 : 2'b01);
+      link_next.pointer = !state.slot;
     end
   end
 

@@ -57,7 +57,6 @@ module eth_register_master
 
   typedef struct packed {
     logic [PHASES-1:0] phase;
-    logic [7:0] count;
     logic [7:0] issued;
     logic [7:0] received;
     logic       broken;
@@ -167,7 +166,6 @@ module eth_register_master
     if (state.phase[COUNT]) begin
       if (!request_valid) state_next.phase[COUNT] = 1'b1;
       else begin
-        state_next.count    = request_data[7:0];
         state_next.issued   = '0;
         state_next.received = '0;
         state_next.broken   = 1'b0;
@@ -266,15 +264,12 @@ module eth_register_master
     ram_uncorrectable <= counted && request_uncorrectable;
   end
 
-  // bus operation
-  assign bus_request = state.request;
-
-  always_ff @(posedge clk)
-    if (state.phase[WAIT] && request_valid) begin
-      bus_write      <= request_data[63];
-      bus_address    <= request_data[55:32];
-      bus_write_data <= request_data[31:0];
-    end
+  // The buffer holds its last word until the next read, which comes only
+  // after bus_done, so the operation is driven straight from it.
+  assign bus_request    = state.request;
+  assign bus_write      = request_data[63];
+  assign bus_address    = request_data[55:32];
+  assign bus_write_data = request_data[31:0];
 
   // reply buffer writes: header words during the check, then one answer per operation
   always_comb begin

@@ -2,10 +2,11 @@
 //
 // Replies (ARP and register replies, in the order ctrl finished them) and
 // readout events take turns whenever both are waiting. A frame is built a
-// byte at a time: preamble, a 46-byte header loaded into a shift register,
-// 64-bit payload words from the reply buffer or the event FIFO, zero padding
-// to 60 bytes and the FCS, then at least 12 idle bytes. The board's address
-// registers live here and answer the reg_bridge target port.
+// byte at a time from one 64-bit shift register: preamble, six words of the
+// 46-byte header, 64-bit payload words from the reply buffer or the event
+// FIFO, zero padding to 60 bytes and the FCS, then at least 12 idle bytes.
+// The board's address registers live here and answer the reg_bridge target
+// port.
 module eth_transmit
   import eth_pkg::*;
 #(
@@ -40,7 +41,6 @@ module eth_transmit
 
   output logic [47:0] board_mac,
   output logic [31:0] board_ip,
-  output logic        config_toggle,
 
   input  logic        reg_request,
   input  logic        reg_write,
@@ -127,11 +127,10 @@ module eth_transmit
     logic [31:0] ip;
     logic [31:0] readout_ip;
     logic [15:0] readout_port;
-    logic        toggle;
   } config_t;
 
   localparam logic [$bits(config_t)-1:0] CONFIG_INIT =
-    {MAC_DEFAULT, IP_DEFAULT, READOUT_IP_DEFAULT, READOUT_PORT_DEFAULT, 1'b0};
+    {MAC_DEFAULT, IP_DEFAULT, READOUT_IP_DEFAULT, READOUT_PORT_DEFAULT};
 
   config_t settings;
   config_t settings_next;
@@ -141,9 +140,8 @@ module eth_transmit
     .value(settings), .mismatch(mismatch[2])
   );
 
-  assign board_mac     = settings.mac;
-  assign board_ip      = settings.ip;
-  assign config_toggle = settings.toggle;
+  assign board_mac = settings.mac;
+  assign board_ip  = settings.ip;
 
   // readout event counter
   logic [31:0] event_count;
@@ -159,32 +157,29 @@ module eth_transmit
   // answered in the cycle after, so the answer carries the new value.
   logic        accept;
   logic [2:0]  register;
-  logic        register_write;
+  logic [4:0]  register_written;
   logic [31:0] register_data;
-  logic        write_now;
+  logic [4:0]  write_now;
 
   assign accept    = reg_request && !state.commit && !state.answer && !reset_vote;
-  assign write_now = state.commit && register_write;
+  assign write_now = state.commit ? register_written : '0;
 
+  // The written register is kept one-hot, so each field's write enable is
+  // one LUT after the commit flag's voter.
   always_ff @(posedge clk)
     if (accept) begin
-      register       <= reg_address;
-      register_write <= reg_write;
-      register_data  <= reg_write_data;
+      register      <= reg_address;
+      register_data <= reg_write_data;
+      for (int r = 0; r < 5; r++) register_written[r] <= reg_write && int'(reg_address) == r;
     end
 
   always_comb begin
     settings_next = settings;
-    if (write_now)
-      case (register)
-        3'd0: settings_next.mac[31:0]    = register_data;
-        3'd1: settings_next.mac[47:32]   = register_data[15:0];
-        3'd2: settings_next.ip           = register_data;
-        3'd3: settings_next.readout_ip   = register_data;
-        3'd4: settings_next.readout_port = register_data[15:0];
-        default: ;
-      endcase
-    if (write_now && register <= 3'd2) settings_next.toggle = !settings.toggle;
+    if (write_now[0]) settings_next.mac[31:0]    = register_data;
+    if (write_now[1]) settings_next.mac[47:32]   = register_data[15:0];
+    if (write_now[2]) settings_next.ip           = register_data;
+    if (write_now[3]) settings_next.readout_ip   = register_data;
+    if (write_now[4]) settings_next.readout_port = register_data[15:0];
   end
 
   assign reg_done   = state.answer;
@@ -209,34 +204,59 @@ module eth_transmit
   logic        fetch_broken;
   logic        abort;
 
-  // Lengths and the IPv4 header checksum are recomputed every cycle. The
-  // checksum settles seven cycles after the words and addresses change,
-  // within the eight preamble cycles.
   logic [15:0] ip_length;
   logic [15:0] udp_length;
   logic [10:0] payload_end;
-  logic [10:0] frame_last;
-  logic [16:0] length_sum;
-  logic [16:0] board_sum;
-  logic [16:0] destination_sum;
-  logic [17:0] source_sum;
-  logic [18:0] header_sum;
-  logic [16:0] folded_sum;
-  logic [15:0] checksum;
 
   always_ff @(posedge clk) begin
-    ip_length       <= 16'd32 + {5'd0, state.words, 3'd0};
-    udp_length      <= 16'd12 + {5'd0, state.words, 3'd0};
-    payload_end     <= (state.arp ? 11'(ARP_BYTES) : 11'(UDP_HEADER_BYTES)) + {state.words, 3'd0};
-    frame_last      <= (payload_end > 11'(MINIMUM_BYTES) ? payload_end : 11'(MINIMUM_BYTES)) - 1'b1;
-    length_sum      <= 17'h0C511 + 17'(ip_length);
-    board_sum       <= 17'(settings.ip[31:16]) + 17'(settings.ip[15:0]);
-    destination_sum <= 17'(destination_ip[31:16]) + 17'(destination_ip[15:0]);
-    source_sum      <= 18'(length_sum) + 18'(board_sum);
-    header_sum      <= 19'(source_sum) + 19'(destination_sum);
-    folded_sum      <= 17'(header_sum[15:0]) + 17'(header_sum[18:16]);
-    checksum        <= ~(folded_sum[15:0] + 16'(folded_sum[16]));
+    ip_length   <= 16'd32 + {5'd0, state.words, 3'd0};
+    udp_length  <= 16'd12 + {5'd0, state.words, 3'd0};
+    payload_end <= (state.arp ? 11'(ARP_BYTES) : 11'(UDP_HEADER_BYTES)) + {state.words, 3'd0};
   end
+
+  // The source address is taken in the first six preamble cycles, so a
+  // register write during a frame shows only in the next one.
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+
+  always_ff @(posedge clk)
+    if (state.phase[PREAMBLE] && state.position[3:0] < 4'd6) begin
+      source_mac <= settings.mac;
+      source_ip  <= settings.ip;
+    end
+
+  // IPv4 header checksum, added one term per cycle from the start of the body
+  // with the carry of each addition brought in at the next. Adding zeros then
+  // clears the last carry, so the sum is final by byte 9 and stays there
+  // until byte 24, where it is sent. The constant holds the version, DF, TTL
+  // and protocol fields.
+  logic [2:0]  sum_step;
+  logic [15:0] sum_term;
+  logic        sum_first;
+  logic [16:0] sum;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0] sum_added;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] checksum;
+
+  assign sum_added = {1'b0, sum[15:0], 1'b1} + {1'b0, sum_term, sum[16]};
+
+  always_ff @(posedge clk) begin
+    sum_step  <= state.phase[BODY] ? sum_step + 3'(sum_step != 3'd7) : '0;
+    sum_first <= sum_step == 3'd0;
+    case (sum_step)
+      3'd0:    sum_term <= 16'hC511;
+      3'd1:    sum_term <= ip_length;
+      3'd2:    sum_term <= source_ip[31:16];
+      3'd3:    sum_term <= source_ip[15:0];
+      3'd4:    sum_term <= destination_ip[31:16];
+      3'd5:    sum_term <= destination_ip[15:0];
+      default: sum_term <= '0;
+    endcase
+    sum <= sum_first ? {1'b0, sum_term} : sum_added[17:1];
+  end
+
+  assign checksum = ~sum[15:0];
 
   // Position flags are registered a cycle ahead, since the position steps by
   // one in a frame. Word and event counts change at most every second cycle,
@@ -245,31 +265,35 @@ module eth_transmit
   logic       at_issue;
   logic       at_event_load;
   logic       at_end;
-  logic       in_header;
   logic       in_payload;
-  logic       words_left;
   logic       remaining_left;
   logic       remaining_one;
   logic [5:0] remaining_less;
   logic [7:0] loaded_next;
   logic [10:0] payload_before_end;
   logic [10:0] frame_before_last;
-  logic [10:0] header_before_end;
+
+  // The last cycle of the fetch, preamble, FCS and gap. Everything that
+  // ends one of these phases uses this flag, so an upset in it can cut a
+  // phase short and spoil that frame, but never strand a reply slot.
+  logic phase_end;
 
   always_ff @(posedge clk) begin
+    phase_end <= (state.phase[FETCH] && state.position[3:0] == 4'd8)
+              || (state.phase[PREAMBLE] && state.position[3:0] == 4'd6)
+              || (state.phase[FCS] && state.position[3:0] == 4'd2)
+              || (state.phase[GAP] && state.position[3:0] == 4'(GAP_BYTES - 3));
     payload_before_end <= payload_end - 1'b1;
-    frame_before_last  <= frame_last - 1'b1;
-    header_before_end  <= state.arp ? 11'(ARP_BYTES - 1) : 11'(UDP_HEADER_BYTES - 1);
+    frame_before_last  <= (payload_end > 11'(MINIMUM_BYTES) ? payload_end : 11'(MINIMUM_BYTES)) - 11'd2;
     at_load    <= state.phase[BODY] && state.position[2:0] == 3'd4
-               && state.position >= 11'(UDP_HEADER_BYTES - 2);
+               && state.position >= 11'(UDP_HEADER_BYTES - 2) && state.loaded != state.words;
     at_event_load <= state.phase[BODY] && state.position[2:0] == 3'd4
-                  && state.position >= 11'(UDP_HEADER_BYTES - 2) && state.from_events;
+                  && state.position >= 11'(UDP_HEADER_BYTES - 2) && state.from_events
+                  && state.loaded != state.words && state.remaining != '0;
     at_issue   <= state.phase[BODY] && state.position[2:0] == 3'd0
-               && state.position >= 11'(ARP_BYTES - 2);
+               && state.position >= 11'(ARP_BYTES - 2) && state.loaded != state.words;
     at_end     <= state.phase[BODY] && state.position == frame_before_last;
-    in_header  <= state.phase[PREAMBLE] || (state.phase[BODY] && state.position < header_before_end);
     in_payload <= state.phase[PREAMBLE] || (state.phase[BODY] && state.position < payload_before_end);
-    words_left     <= state.loaded != state.words;
     remaining_left <= state.remaining != '0;
     remaining_one  <= state.remaining == 6'd1;
     remaining_less <= state.remaining - 1'b1;
@@ -285,8 +309,6 @@ module eth_transmit
   logic header_now;
   logic drain_turn;
   logic skip_turn;
-  logic start_turn;
-  logic reply_turn;
   logic head_empty;
   logic head_last;
   logic settled;
@@ -309,32 +331,48 @@ module eth_transmit
   always_ff @(posedge clk) begin
     drain_turn <= event_turn && state.remaining != '0;
     skip_turn  <= event_turn && state.remaining == '0 && !header_now;
-    start_turn <= event_turn && state.remaining == '0 && header_now;
-    reply_turn <= reply_waiting && !event_turn && !reply_busy;
     head_empty <= event_data[29];
     head_last  <= event_last;
   end
 
-  initial settled = 1'b0;
+  // The two starts are registered too, from the next values of settled and
+  // the turns, so a new frame begins from flip-flops.
+  logic settled_next;
+  logic reply_go;
+  logic event_go;
+
+  assign settled_next = ((state.phase[IDLE] && !take_reply && !send_event)
+                         || (state.phase[GAP] && phase_end))
+                      && !event_ready;
+
+  initial begin
+    settled  = 1'b0;
+    reply_go = 1'b0;
+    event_go = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge reset_vote)
-    if (reset_vote) settled <= 1'b0;
-    else settled <= ((state.phase[IDLE] && !take_reply && !send_event)
-                     || (state.phase[GAP] && state.position[3:0] == 4'(GAP_BYTES - 2)))
-                 && !event_ready;
-
+    if (reset_vote) begin
+      settled  <= 1'b0;
+      reply_go <= 1'b0;
+      event_go <= 1'b0;
+    end else begin
+      settled  <= settled_next;
+      reply_go <= settled_next && reply_waiting && !event_turn && !reply_busy;
+      event_go <= settled_next && event_turn && state.remaining == '0 && header_now;
+    end
 
   // Outside a frame, the rest of an event cut short is taken and dropped,
   // and anything that is not a header is skipped.
   assign idle          = settled;
   assign drop_word     = idle && (drain_turn || skip_turn);
-  assign send_event    = idle && start_turn;
-  assign take_reply    = idle && reply_turn;
-  assign new_event     = idle && start_turn;
+  assign send_event    = event_go;
+  assign take_reply    = reply_go;
+  assign new_event     = event_go;
   assign event_taken   = new_event;
-  assign payload_load  = at_load && words_left;
-  assign payload_issue = at_issue && words_left;
-  assign load_pop      = at_event_load && words_left && event_valid && remaining_left;
+  assign payload_load  = at_load;
+  assign payload_issue = at_issue;
+  assign load_pop      = at_event_load && event_valid;
   assign event_ready   = !reset_vote && (drop_word || load_pop);
 
   logic [5:0] remaining_after_pop;
@@ -377,7 +415,7 @@ module eth_transmit
         state_next.words = reply_data[7:0];
         state_next.arp   = reply_data[KIND_ARP];
       end
-      if (state.position[3:0] != 4'd9) state_next.phase[FETCH] = 1'b1;
+      if (!phase_end) state_next.phase[FETCH] = 1'b1;
       else begin
         state_next.position = '0;
         if (fetch_broken) state_next.phase[IDLE]     = 1'b1;
@@ -386,7 +424,7 @@ module eth_transmit
     end
 
     if (state.phase[PREAMBLE]) begin
-      if (state.position[3:0] != 4'd7) state_next.phase[PREAMBLE] = 1'b1;
+      if (!phase_end) state_next.phase[PREAMBLE] = 1'b1;
       else begin
         state_next.position    = '0;
         state_next.phase[BODY] = 1'b1;
@@ -404,7 +442,7 @@ module eth_transmit
     end
 
     if (state.phase[FCS]) begin
-      if (state.position[3:0] != 4'd3) state_next.phase[FCS] = 1'b1;
+      if (!phase_end) state_next.phase[FCS] = 1'b1;
       else begin
         state_next.position      = '0;
         state_next.phase[GAP]    = 1'b1;
@@ -414,25 +452,36 @@ module eth_transmit
 
     // The IDLE cycle that follows is the gap's last byte.
     if (state.phase[GAP]) begin
-      if (state.position[3:0] != 4'(GAP_BYTES - 2)) state_next.phase[GAP] = 1'b1;
-      else                                          state_next.phase[IDLE] = 1'b1;
+      if (!phase_end) state_next.phase[GAP]  = 1'b1;
+      else            state_next.phase[IDLE] = 1'b1;
     end
 
     // An empty phase vector starts over.
     if (state.phase == '0) state_next.phase[IDLE] = 1'b1;
   end
 
-  // The requester becomes the readout destination when its address is readout_ip.
-  logic readout_match;
+  // The requester becomes the readout destination when its address is
+  // readout_ip. The decision is taken a cycle before the end of the fetch,
+  // from the value fetch_broken is about to take.
+  logic       fetch_count;
+  logic       count_bad;
+  logic [1:0] readout_match;
+  logic       learn;
 
-  always_ff @(posedge clk)
-    readout_match <= destination_ip == settings.readout_ip;
+  assign count_bad = reply_valid && (reply_uncorrectable || reply_data[7:0] > 8'(MAX_OPERATIONS));
+
+  always_ff @(posedge clk) begin
+    fetch_count   <= state.phase[FETCH] && state.position[3:0] == 4'd7;
+    readout_match <= {destination_ip[31:16] == settings.readout_ip[31:16],
+                      destination_ip[15:0] == settings.readout_ip[15:0]};
+    learn         <= fetch_count && &readout_match && !fetch_broken && !count_bad;
+  end
 
   // A reply is done once its FCS is out, or at once when its header is broken.
   logic reply_finished;
 
-  assign reply_finished = (state.phase[FCS] && state.position[3:0] == 4'd3 && !state.from_events)
-                       || (state.phase[FETCH] && state.position[3:0] == 4'd9 && fetch_broken);
+  assign reply_finished = (state.phase[FCS] && phase_end && !state.from_events)
+                       || (state.phase[FETCH] && phase_end && fetch_broken);
 
   always_comb begin
     handshake_next = handshake;
@@ -442,18 +491,25 @@ module eth_transmit
       handshake_next.slot                 = !handshake.slot;
     end
 
-    if (state.phase[FETCH] && state.position[3:0] == 4'd9 && !fetch_broken && readout_match) begin
+    if (state.phase[FETCH] && learn) begin
       handshake_next.learned     = 1'b1;
       handshake_next.readout_mac = destination_mac;
     end
 
-    if (write_now && register == 3'd3) handshake_next.learned = 1'b0;
+    if (write_now[3]) handshake_next.learned = 1'b0;
   end
 
-  // reply buffer reads: three header words, then the payload
+  // Reply buffer reads: three header words, then the payload. The payload
+  // address is registered, since loaded changes at least two cycles before
+  // the next read.
+  logic [7:0] issue_address;
+
+  always_ff @(posedge clk)
+    issue_address <= 8'(HEADER_WORDS) + state.loaded;
+
   always_comb begin
     reply_read    = 1'b0;
-    reply_address = {handshake.slot, 8'(HEADER_WORDS) + state.loaded};
+    reply_address = {handshake.slot, issue_address};
     if (state.phase[FETCH]) begin
       reply_read    = state.position[3:0] < 4'd5 && !state.position[0];
       reply_address = {handshake.slot, 6'd0, state.position[2:1]};
@@ -465,9 +521,7 @@ module eth_transmit
   always_ff @(posedge clk) begin
     if (state.phase[IDLE]) fetch_broken <= 1'b0;
     else if (reply_valid && reply_uncorrectable) fetch_broken <= 1'b1;
-    else if (state.phase[FETCH] && reply_valid && state.position[3:0] == 4'd8
-             && reply_data[7:0] > 8'(MAX_OPERATIONS))
-      fetch_broken <= 1'b1;
+    else if (fetch_count && count_bad) fetch_broken <= 1'b1;
 
     if (state.phase[FETCH] && reply_valid) begin
       if (state.position[3:0] == 4'd4) begin
@@ -499,19 +553,36 @@ module eth_transmit
     ram_uncorrectable <= reply_valid && reply_uncorrectable;
   end
 
-  // header and payload shift registers
-  logic [UDP_HEADER_BYTES*8-1:0] header;
-  logic [UDP_HEADER_BYTES*8-1:0] udp_header;
-  logic [UDP_HEADER_BYTES*8-1:0] arp_header;
-  logic [63:0]                   payload;
-  logic                          word_bad;
+  // header words
+  localparam int HEADER_WORDS_SENT = 6;
 
-  assign udp_header = {destination_mac, settings.mac, 16'h0800, 16'h4500, ip_length, 16'h0000,
-                       16'h4000, 16'h4011, checksum, settings.ip, destination_ip, REGISTER_PORT,
-                       destination_port, udp_length, 16'h0000, prefix};
-  assign arp_header = {destination_mac, settings.mac, 16'h0806, 16'h0001, 16'h0800, 16'h0604,
-                       16'h0002, settings.mac, settings.ip, destination_mac, destination_ip,
-                       32'd0};
+  logic [HEADER_WORDS_SENT-1:0][63:0] udp_words;
+  logic [HEADER_WORDS_SENT-1:0][63:0] arp_words;
+
+  assign udp_words[0] = {destination_mac, source_mac[47:32]};
+  assign udp_words[1] = {source_mac[31:0], 16'h0800, 16'h4500};
+  assign udp_words[2] = {ip_length, 16'h0000, 16'h4000, 16'h4011};
+  assign udp_words[3] = {checksum, source_ip, destination_ip[31:16]};
+  assign udp_words[4] = {destination_ip[15:0], REGISTER_PORT, destination_port, udp_length};
+  assign udp_words[5] = {16'h0000, prefix, 16'h0000};
+
+  assign arp_words[0] = {destination_mac, source_mac[47:32]};
+  assign arp_words[1] = {source_mac[31:0], 16'h0806, 16'h0001};
+  assign arp_words[2] = {16'h0800, 16'h0604, 16'h0002, source_mac[47:32]};
+  assign arp_words[3] = {source_mac[31:0], source_ip};
+  assign arp_words[4] = {destination_mac, destination_ip[31:16]};
+  assign arp_words[5] = {destination_ip[15:0], 48'd0};
+
+  logic [63:0]                  outgoing;
+  logic [63:0]                  header_chosen;
+  logic [63:0]                  header_next;
+  logic                         word_bad;
+  logic                         word_due;
+  logic                         word_chosen;
+  logic                         header_load;
+  logic [2:0]                   header_word;
+  logic [HEADER_WORDS_SENT-1:0] udp_select;
+  logic [HEADER_WORDS_SENT-1:0] arp_select;
 
   always_comb
     if (!state.from_events)
@@ -519,24 +590,41 @@ module eth_transmit
     else
       word_bad = !event_valid || !remaining_left || event_last != remaining_one;
 
-  logic header_load;
-  logic header_arp;
+  // Header word k is loaded after body byte 8 k - 1, and the first payload
+  // word after byte 45, over the last two bytes of header word 5. The word is
+  // chosen with one-hot selects two cycles ahead and held in header_next for
+  // a cycle, so the wide AND-OR has a cycle of its own. Outside a frame the
+  // shift register fills with zeros, which are never sent.
+  assign word_due    = (state.phase[PREAMBLE] && state.position[3:0] == 4'd5)
+                    || (state.phase[BODY] && state.position[2:0] == 3'd5
+                        && state.position[10:6] == '0 && state.position[5:3] < 3'd5);
+  assign header_word = state.phase[PREAMBLE] ? 3'd0 : state.position[5:3] + 3'd1;
 
   always_ff @(posedge clk) begin
-    header_load <= state.phase[PREAMBLE] && state.position[3:0] == 4'd6;
-    header_arp  <= state.arp;
+    word_chosen <= word_due;
+    header_load <= word_chosen;
+    for (int k = 0; k < HEADER_WORDS_SENT; k++) begin
+      udp_select[k] <= word_due && !state.arp && int'(header_word) == k;
+      arp_select[k] <= word_due && state.arp && int'(header_word) == k;
+    end
   end
+
+  always_comb begin
+    header_chosen = '0;
+    for (int k = 0; k < HEADER_WORDS_SENT; k++)
+      header_chosen |= (udp_select[k] ? udp_words[k] : '0) | (arp_select[k] ? arp_words[k] : '0);
+  end
+
+  always_ff @(posedge clk)
+    header_next <= header_chosen;
 
   always_ff @(posedge clk) begin
     if (header_load)
-      header <= header_arp ? arp_header : udp_header;
-    else if (state.phase[BODY])
-      header <= {header[UDP_HEADER_BYTES*8-9:0], 8'd0};
-
-    if (payload_load)
-      payload <= !state.from_events ? reply_data : load_pop ? event_data : '0;
-    else if (state.phase[BODY])
-      payload <= {payload[55:0], 8'd0};
+      outgoing <= header_next;
+    else if (payload_load)
+      outgoing <= !state.from_events ? reply_data : load_pop ? event_data : '0;
+    else
+      outgoing <= {outgoing[55:0], 8'd0};
 
     if (state.phase[PREAMBLE]) abort <= 1'b0;
     else if (payload_load && word_bad) abort <= 1'b1;
@@ -551,27 +639,26 @@ module eth_transmit
   logic       stage_error;
   logic [7:0] body_byte;
 
-  always_comb
-    if (in_header)       body_byte = header[UDP_HEADER_BYTES*8-1 -: 8];
-    else if (in_payload) body_byte = payload[63:56];
-    else                 body_byte = '0;
+  // The payload never ends before the header, so one range covers both.
+  assign body_byte = in_payload ? outgoing[63:56] : '0;
 
   initial stage_enable = 1'b0;
 
   always_ff @(posedge clk or posedge reset_vote)
     if (reset_vote) begin
       stage_enable <= 1'b0;
-      stage_crc    <= 1'b0;
-      stage_fcs    <= 1'b0;
-      stage_start  <= 1'b0;
       stage_error  <= 1'b0;
     end else begin
       stage_enable <= state.phase[PREAMBLE] || state.phase[BODY] || state.phase[FCS];
-      stage_crc    <= state.phase[BODY];
-      stage_fcs    <= state.phase[FCS];
-      stage_start  <= state.phase[PREAMBLE];
       stage_error  <= (state.phase[BODY] || state.phase[FCS]) && abort;
     end
+
+  // Only the line controls need the reset. The CRC restarts in every preamble.
+  always_ff @(posedge clk) begin
+    stage_crc   <= state.phase[BODY];
+    stage_fcs   <= state.phase[FCS];
+    stage_start <= state.phase[PREAMBLE];
+  end
 
   always_ff @(posedge clk)
     stage_byte <= state.phase[PREAMBLE] ? (state.position[3:0] == 4'd7 ? 8'hD5 : 8'h55) : body_byte;

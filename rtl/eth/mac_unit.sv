@@ -62,7 +62,6 @@ module mac_unit #(
   // receive
   logic [47:0]              board_mac;
   logic [31:0]              board_ip;
-  logic                     config_toggle;
   logic [1:0]               filled;
   logic [1:0]               taken;
   logic                     request_write;
@@ -70,7 +69,7 @@ module mac_unit #(
   logic [63:0]              request_write_data;
   logic                     rx_dropped;
 
-  eth_receive #(.MAC_DEFAULT(MAC_DEFAULT), .IP_DEFAULT(IP_DEFAULT)) receive (
+  eth_receive receive (
     .clk             (clk_rx),
     .reset           (reset_rx),
     .rx_data,
@@ -78,7 +77,6 @@ module mac_unit #(
     .rx_error,
     .board_mac,
     .board_ip,
-    .config_toggle,
     .filled,
     .taken,
     .write_enable    (request_write),
@@ -98,7 +96,7 @@ module mac_unit #(
   logic                     request_corrected;
   logic                     request_uncorrectable;
 
-  eth_buffer #(.DEPTH(BUFFER_DEPTH)) request_buffer (
+  eth_buffer #(.DEPTH(BUFFER_DEPTH), .READ_PIPELINE(1'b0)) request_buffer (
     .clk_write          (clk_rx),
     .write_enable       (request_write),
     .write_address      (request_write_address),
@@ -206,7 +204,6 @@ module mac_unit #(
     .reply_uncorrectable,
     .board_mac,
     .board_ip,
-    .config_toggle,
     .reg_request,
     .reg_write,
     .reg_address,

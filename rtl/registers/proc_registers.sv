@@ -119,7 +119,7 @@ module proc_registers #(
     if (is_mask)
       register_data = 32'(mask_write ? write_data[LINKS-1:0] : link_mask_force);
     else if (is_counter)
-      register_data = 32'(write ? masked_next[link] : masked_count[link]);
+      register_data = 32'(write ? 16'(masked_frame[link]) : masked_count[link]);
   end
 
   always_comb

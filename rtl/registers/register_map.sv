@@ -395,7 +395,8 @@ module register_map #(
     .value(relock_base), .mismatch(relock_mismatch)
   );
 
-  // control register read, after the write for a write
+  // Control register read, after the write for a write. A write to a counter
+  // clears it, so it reads back as this cycle's increment alone.
   logic [31:0] ctrl_data;
 
   always_comb
@@ -404,9 +405,9 @@ module register_map #(
       4'd1:    ctrl_data = {29'd0, number_write ? bus_write_data[2:0] : number_value};
       4'd2:    ctrl_data = {31'd0, state_write ? bus_write_data[0] : running_value};
       4'd3:    ctrl_data = status_word;
-      4'd4:    ctrl_data = bus_write ? count_next[UPSETS] : count[UPSETS];
-      4'd5:    ctrl_data = bus_write ? count_next[CORRECTED] : count[CORRECTED];
-      4'd6:    ctrl_data = bus_write ? count_next[FAILED] : count[FAILED];
+      4'd4:    ctrl_data = bus_write ? 32'(added[UPSETS]) : count[UPSETS];
+      4'd5:    ctrl_data = bus_write ? 32'(added[CORRECTED]) : count[CORRECTED];
+      4'd6:    ctrl_data = bus_write ? 32'(added[FAILED]) : count[FAILED];
       4'd7:    ctrl_data = {scrub_late, 11'd0, scrub_pass_time};
       default: ctrl_data = bus_write ? 32'd0 : {16'd0, relock_count - relock_base};
     endcase

@@ -168,3 +168,155 @@ host was known failed two of its checks, which expect those events to arrive.
   (`-g2012`). nextpnr-ecp5 0.11.1 prints no hold figures.
 - Region placement of the copies and the routed crossing delays are left to
   the whole design.
+
+## Run 2: smaller unit
+
+The whole design packs into 94 % of the logic cells, and in its netlist the
+MAC with the register master took 4,016 LUT4 equivalents and 3,586
+flip-flops. We synthesized the unit again with its hierarchy kept
+(`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`, `stat`
+per module) to see where that goes. Before the change the biggest parts were
+the transmitter's 46-byte header shift register and its payload register
+(432 flip-flops), the write and read pipelines of the two packet buffers
+(370 flip-flops each), the triplicated copy of the board's MAC and IPv4
+address in eth_rx (85 bits, 255 flip-flops), and the seven-stage IPv4
+checksum pipeline (121 flip-flops).
+
+### What was changed
+
+| Change | Flip-flops | Notes |
+|---|---|---|
+| eth_rx reads the eth_tx address registers instead of a triplicated copy, and compares the destination MAC and target IPv4 address byte by byte as they arrive | -316 | 82 triplicated bits and 80 captured bits go, 16 are added for the expected bytes |
+| Packet buffers write the RAM straight from the encoder, whose parity bit is taken from the data alone (three LUT levels) | -312 | 156 per buffer |
+| Request buffer, read in ctrl at 25 MHz, holds the address for two cycles and decodes in one, with the same four-cycle latency | -126 | |
+| Header and payload share one 64-bit shift register, fed a word at a time from a registered AND-OR of the header fields, with the source address taken in the preamble | -212 | 434 before, 222 after |
+| IPv4 checksum added one term per cycle with an end-around carry | -84 | 121 before, 37 after |
+| Register master drives `bus_*` straight from the request buffer's output word, and its unused triplicated count field is gone | -81 | 24 of them triplicated |
+| Smaller eth_rx checks: ether type as two flags, expected-byte masks as three flags, one length register less | -41 | |
+| Flags registered for timing (see below), less two registers no longer needed | +4 | |
+
+The rows are counted from the RTL. They add up to 1,168, and synthesis
+gives 1,148, because it trims constant and duplicate bits a little
+differently in the two versions.
+
+The hierarchy-kept figures per module, LUT4 equivalents and flip-flops
+outside the triplicated copies, went from 1,561 and 859 to 1,386 and 573
+(transmit), 828 and 598 to 723 and 510 (receive), 297 and 87 to 290 and 30
+(register master), 295 and 370 to 276 and 88 (request buffer, encoders and
+decoders included) and 295 and 370 to 313 and 214 (reply buffer). The
+triplicated state went from 413 to 322 bits. The LUT saving is small next
+to the flip-flop saving, because most of the remaining logic is protection
+(322 triplicated bits, three 64-bit SECDED encoders and one decoder) and the
+byte datapath, which did not change.
+
+Nothing changed at the ports. `make -C tb/eth run` gives the same log as
+before to the last line (896 checks passed, the same cycle numbers in every
+line, 15 self-test cases caught), and so do `make -C tb/registers run` and
+`make -C tb/readout run`.
+
+### Closing the clocks
+
+ctrl is now held to 33.3 MHz, a third above its 25 MHz, with a one-line
+pre-pack script. The request buffer's one-cycle decode runs at about
+90 MHz, so the old single 167 MHz target no longer makes sense for ctrl.
+
+The first placement, of a netlist synthesized with the whole-design
+settings, reached tx 151, 132 and 160 MHz. The serial checksum
+decoded its step counter in front of the adder and chose the fold after it,
+and the header word was a 12-way multiplexer feeding the shift register.
+The term is now registered a cycle ahead and the carry is folded in at the
+next addition, and the header word is chosen with registered one-hot
+selects. Later runs showed, one at a time, the commit flag fanning out to
+all 128 address bits, the readout-address match behind the broken-header
+check, the header AND-OR mapped as a chain of six LUTs, the RAM address
+adder in front of the reply buffer, the SFD compare inside the receive
+state, the arbitration decision, the phase-end position compares and the
+event-pop condition. Each was moved into a register a cycle ahead: a
+one-hot register-write select, the match and a `learn` flag, a
+`header_next` register, a registered payload address, `sfd_in` and
+`preamble_in`, `reply_go` and `event_go`, one `phase_end` flag and load
+flags that include the word and event counts. At that point the kept-copy
+netlist met every seed, but the netlist synthesized the way `flow/synth.sh`
+does it (with `dfflegalize -mince 8 -minsrst 8`) still missed, on the
+32-bit readout-address compare and on the receive position, whose
+saturation test sat behind the voters. The compare is now registered in two
+halves, and the position limit is a flag registered a cycle ahead
+(`position_full`). The seed-1 report of the final kept-copy run:
+
+```
+Info: Max frequency for clock   'clk_rx': 189.93 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_tx': 171.03 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_ctrl': 89.61 MHz (PASS at 33.30 MHz)
+```
+
+### Results
+
+Kept copies, synthesized and placed as in Commands above, ctrl at 33.3 MHz.
+The "before" column is the committed RTL run the same way now.
+
+| Figure | Before | After | Change |
+|---|---|---|---|
+| LUT4 | 3,714 | 3,364 | -9.4 % |
+| CCU2C | 277 | 218 | |
+| LUT4 + 2 CCU2C | 4,268 | 3,800 | -11.0 % |
+| TRELLIS_FF | 3,593 | 2,445 | -32.0 % |
+| DP16KD | 4 | 4 | |
+| Triplicated bits (`check_tmr.py --shared-voter`) | 413 | 322 | |
+| Seed 1, MHz | rx 169.3, tx 162.6 | rx 189.9, tx 171.0 | |
+| Seed 2, MHz | rx 165.9, tx 164.9 | rx 180.6, tx 178.0 | |
+| Seed 3, MHz | rx 176.5, tx 163.3 | rx 167.3, tx 175.7 | |
+
+The committed RTL misses 167 MHz on all three seeds in this run, although
+the record above has it at 170 MHz and more with ctrl at 167 MHz. The
+placements differ, and tx sits within a few percent of the target either
+way. With the new RTL every seed meets both 125 MHz clocks, and ctrl reaches
+84.2 to 91.4 MHz. `check_tmr.py --shared-voter` passes (8 groups, 322 bits).
+
+Synthesized as `flow/synth.sh` does it, the unit takes LUT4 3,359, CCU2C 215
+and TRELLIS_FF 2,445 (3,737, 275 and 3,593 before) and reaches rx 184.9,
+175.6 and 183.4 MHz and tx 173.9, 168.8 and 176.8 MHz on seeds 1 to 3. The
+committed RTL reached rx 180.7, 173.8 and 163.4 MHz and tx 170.0, 165.2 and
+157.3 MHz there, so it missed on seeds 2 and 3.
+
+`ooc.sh` gives LUT4 2,658, CCU2C 218 and TRELLIS_FF 2,035 (2,676, 277 and
+3,013 before), with rx 181.8, 186.9 and 172.4 MHz and tx 182.6, 183.0 and
+172.1 MHz on seeds 1 to 3. Its summary says "missed", because it holds ctrl
+to the same 167 MHz.
+
+### Commands
+
+```
+echo 'ctx.addClock("clk_ctrl", 33.3)' > build/h-mac/ctrl_clock.py
+yosys -p "read_slang $SOURCES --top mac_unit -DSYNTHESIS; hierarchy -check -top mac_unit;
+          chformal -remove;
+          setattr -set keep 1 t:\$*dff* */*copy_?.* %i;
+          setattr -set keep 1 t:\$*dff* */*sync_?.* %i;
+          setattr -set keep 1 w:*copy_?.state;
+          synth_ecp5 -nowidelut -top mac_unit; stat; write_json mac_unit.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq 167 \
+    --pre-pack build/h-mac/ctrl_clock.py --seed S --json mac_unit.json --report report-S.json
+python3 scripts/check_tmr.py --shared-voter mac_unit.json
+flow/ooc/ooc.sh -t mac_unit -f FILELIST -o build/h-mac/ooc -c 167 -s "1 2 3" \
+    -x --speed -x 8 -x --pre-pack -x build/h-mac/ctrl_clock.py
+yosys -p "read_slang $SOURCES --top mac_unit -DSYNTHESIS --keep-hierarchy;
+          hierarchy -check -top mac_unit; chformal -remove;
+          synth_ecp5 -nowidelut -noflatten -top mac_unit; stat"
+make -C tb/eth run; make -C tb/registers run; make -C tb/readout run
+```
+
+For the netlist of the `flow/synth.sh` kind, the single `synth_ecp5` call is
+replaced by `synth_ecp5 -nowidelut -top mac_unit -run :map_ffs`, the
+script's `dfflegalize ... -mince 8 -minsrst 8` and `synth_ecp5 -nowidelut
+-top mac_unit -run map_ffs:`.
+
+### Not done or not checked
+
+- The unit is still above the requirements' 2,500 LUTs, and the LUT saving
+  (11 %) is well short of a third.
+- rx has 0.3 MHz of margin on seed 3 of the kept-copy run, and tx 1.8 MHz
+  on seed 2 of the `flow/synth.sh`-style run. Seed 4 was not run.
+- A register write to `readout_ip` in the one cycle where the fetch of a
+  reply takes its readout-address match is now compared against the old
+  address instead of the new one. The bench does not reach that cycle.
+- No four-state, netlist or injection run. The unit bench drives no upset
+  into the new flags, which are datapath registers.

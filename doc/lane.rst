@@ -67,8 +67,11 @@ come at a cycle ``a`` with
 The lane then sends the A10 track at ``b + 31`` and the A7 track at
 ``b + 34``, that is 23 and 26 cycles after the last bus cycle of the pass. A
 strobe is sent for every pass, also when the peak is invalid, and the record
-is then all zeros. A simulation assertion in ``lane`` checks the window for
-every pass and that both peak strobes come together.
+is then all zeros. A pass must also put all nine slots on the bus before
+the next pass starts, as the frame register's schedule does, because each
+unit reads a slot's expected phi one cycle ahead. A simulation assertion in
+``lane`` checks the window and the start of every pass and that both peak
+strobes come together.
 
 With the finder's peak strobe ``F`` cycles after the last cycle of its bus
 pass, and the lane bus ``LANE_BUS_DELAY`` cycles behind the finder bus,
@@ -102,17 +105,19 @@ Cycle              Work
 ``a + 1 + q``      EXPA read for slot ``q`` when its word differs from slot
                    ``q - 1``'s, EXPB read in steps 0, 1, 3, 4, 6 and 7
 ``a + 4 + q``      corrected EXPA word, seed phi plus the slot's field
-``a + 5 + q``      plus the EXPB field, expected phi of slot ``q`` written
-``a + 6 + q``      slot ``q`` available to the pass, until ``a + 14 + q``
+``a + 5 + q``      plus the EXPB field, expected phi of slot ``q`` written, and
+                   available to the pass from this cycle to ``a + 14 + q``
 ================== ================================================================
 
 The A10 unit reads EXPA words 0 to 4 in steps 0, 2, 4, 6 and 8, and the A7
 unit in steps 0, 2, 4, 6 and 7, because its slots 6 to 8 hold superlayers 7,
-8 and 9. A word is kept for the slot after the one that read it. EXPB is
-shared, and its six reads per pass are A10 pair 0, A7 pair 0, A10 pair 1,
-A7 pair 1, A7 pair 2 and A10 pair 2 in steps 0, 1, 3, 4, 6 and 7. Each pair
-word is held per unit from three cycles after its read until the next pair
-word of that unit replaces it, which is after the last slot that needs it.
+8 and 9. The slot after a read uses the same word, which is still on the
+table port, because a table's corrected read data holds until its next
+read. EXPB is shared, and its six reads per pass are A10 pair 0, A7 pair 0,
+A10 pair 1, A7 pair 1, A7 pair 2 and A10 pair 2 in steps 0, 1, 3, 4, 6 and
+7. Each pair word is held per unit from three cycles after its read until
+the next pair word of that unit replaces it, which is after the last slot
+that needs it.
 The expected phi is 17 bits signed and not wrapped, as the specification
 asks. The seed record goes with slot 0 into a handover register that the
 pass takes at ``b``. A pass that finds no fresh handover has an invalid
@@ -121,54 +126,71 @@ seed.
 Association
 -----------
 
-Both units run the same pipeline on their own bus, one slot per cycle.
+Both units run the same pipeline on their own bus, one slot per cycle. The
+bus word is not registered again in the lane, because the frame register
+drives the lane buses from flip-flops.
 
 ================== ================================================================
 Cycle              Work
 ================== ================================================================
-``b + q``          bus word and the slot's expected phi registered
-``b + q + 1``      12 differences ``x - X``, 17 bits signed
-``b + q + 2``      per segment the magnitude, the sign and an outside flag
-``b + q + 3``      nearest of each pair, six left
-``b + q + 4``      three left
-``b + q + 5``      two left
-``b + q + 6``      nearest of twelve
-``b + q + 7``      window check, residual (zero when missing) shifted into the chain
-``b + 16``         all nine results in the chain, the fit takes them
+``b + q - 1``      expected phi of slot ``q`` read from the slot registers
+``b + q``          per segment the magnitude, the sign and an outside flag
+``b + q + 1``      nearest of each group of four, three left
+``b + q + 2``      nearest of twelve
+``b + q + 3``      window check, residual (zero when missing) shifted into the chain
+``b + 17``         slots 0 to 8 sit at places 13 to 5 of the chain, the fit takes them
 ================== ================================================================
 
+The expected phi of a slot is read in the cycle before its bus slot. At the
+shortest lead (``b - a = 6``) that is the cycle in which the slot is
+written, so the write is passed through. The result chain holds 14 results
+and shifts in every cycle, so a slot's place is fixed when the fit takes
+the pass, counting the newest result as place 0. The fit takes the pass at
+``b + 17``, 14 cycles before the A10 track leaves, which is as long as the
+fit takes. It could not start later, because the unit replaces the pass's
+seed record after ``b + 17``. The five extra places cover the wait, which
+costs 55 flip-flops per unit and is the narrowest point to wait at.
+
 A segment is marked outside when it is invalid or when its difference is
-beyond the magnitude range. The range is ``2^9`` here, because the widest
-association window in the generated constants is 494, and it follows the
-constants. The tree keeps the lower bus position on a tie, so the first
-minimum wins as the specification asks. We check the window only on the
+beyond the magnitude range. The subtraction is 17 bits wide and the
+magnitude is taken in the same cycle. The range is ``2^9`` here, because
+the widest association window in the generated constants is 494, and it
+follows the constants. The tree keeps the lower bus position on a tie, so
+the first minimum wins as the specification asks. We check the window only on the
 nearest segment. That is exact, because every segment inside the window is
 nearer than every segment outside it. Residuals are 10 bits signed.
 
 Fit
 ---
 
-When both units finish a pass the fit forms the six arc points (the pair
-point is the arithmetic half of the pair sum), the six stereo points, their
-masks, the associated mask, the missing count and the z0 error class. It
-then reads one word of ARCW, ZW0 and ZW1 per cycle, three for the A10 seed
-followed by three for the A7 seed. Each word holds two weights, so six
-multipliers work on two weights of each table in every cycle. ZC is read
-so that ``C0`` and ``C1`` arrive with the seed's ``dk``.
+When both units finish a pass the fit keeps, for each seed, the three axial
+and six stereo residuals, the associated mask and the seed fields (valid,
+slot and both half bins). It then reads one word of ARCW, ZW0 and ZW1 per
+cycle, three for the A10 seed followed by three for the A7 seed. Each word
+holds two weights, so six multipliers work on two weights of each table in
+every cycle. The arc and stereo masks that address the tables come from the
+associated mask, and the pair points (the arithmetic half of the pair sum,
+zero unless both members are present) are formed as they enter the
+multiplier input registers, which takes two adders instead of six. ZC is
+read so that ``C0`` and ``C1`` are in their registers when the seed's
+``dk`` is. The codes ``KHYP`` and ``TDIP`` are looked up one cycle before
+they are added, with one table each for both seeds, and the missing count
+and the z0 error class are formed from the mask as the track record is
+registered.
 
 ================== ================================================================
 Cycle              Work
 ================== ================================================================
-``b + 16``         arc and stereo points, masks and record fields registered
-``b + 17 + k``     reads ``k = 0`` to 5, A10 words 0 to 2 then A7 words 0 to 2,
-                   ZC in ``k = 5`` (A10) and ``k = 8`` (A7)
-``b + 20 + k``     corrected words and points into the multiplier input registers
-``b + 21 + k``     six products
-``b + 22 + k``     word sums
+``b + 17``         residuals, masks and seed fields registered
+``b + 18 + k``     reads ``k = 0`` to 5, A10 words 0 to 2 then A7 words 0 to 2,
+                   ZC in ``k = 4`` (A10) and ``k = 7`` (A7)
+``b + 21 + k``     corrected words and points into the multiplier input registers
+``b + 22 + k``     products added in pairs, the word sums
 ``b + 23 + k``     seed sums, complete at ``b + 26`` (A10) and ``b + 29`` (A7)
-``+ 0``            ``dk``, the products ``C0 dk`` and ``C1 dk``, ``KHYP + dk``
-``+ 1``            z0 and dip sums less the corrections, curvature saturated
-``+ 2``            z0 shifted and saturated, ``TDIP + dt``
+``+ 0``            ``dk``, z0 and dip sums less ``C0 dk`` and ``C1 dk``,
+                   ``KHYP + dk``
+``+ 1``            z0 and dip sums shifted, z0 and curvature saturated
+``+ 2``            ``TDIP + dt``
 ``+ 3``            tan dip saturated
 ``+ 4``            track record registered, out at ``b + 31`` and ``b + 34``
 ================== ================================================================
@@ -185,9 +207,12 @@ The specification needs 20 products per seed, 40 per pass. The lane uses 8
 multipliers (MULT18X18D, inferred): two per weight table and two for the
 ``dk`` corrections. The table ports set the pace, because one word with two
 weights is read per cycle, so more multipliers would only wait. All
-multiplier inputs are registers and the products are registered in the
-fabric. The weights are 14 bits and the residuals 10, and ``C0`` and ``C1``
-(14 bits) meet the 15-bit ``dk``, so every product fits one MULT18X18D.
+multiplier inputs are registers. The weight products go straight into the
+word-sum adders and the corrections straight into the z sums, which saves
+about 190 flip-flops. Each of these paths takes about 7.8 ns of the 8.3 ns
+cycle out of context. The weights are 14 bits and the residuals 10, and
+``C0`` and ``C1`` (14 bits) meet the 15-bit ``dk``, so every product fits
+one MULT18X18D.
 
 Tables
 ------
@@ -196,7 +221,7 @@ The seven tables form one ``table_bank``: each table is a
 ``table_bank_ram`` loaded from its image at configuration, and one shared
 scrub agent serves them all. Port A of every table serves the datapath with
 its own read register and correction stage, three cycles from address to
-corrected data, as before. Addresses and enables come straight from
+corrected data. Addresses and enables come straight from
 registers. Port B of every table belongs to the agent.
 
 ======= ======= ================= ====================== =====================
@@ -267,27 +292,36 @@ Resources
 ---------
 
 Out-of-context results at 120 MHz on the LFE5U-85F, speed grade 8, are in
-the run record of the lane. The figures below come from the whole-design
-synthesis recipe (``read_slang``, the keep attributes on the register copies,
-``synth_ecp5 -nowidelut``), part by part and for the lane flattened, against a
-quarter of the requirements' budget line (8,800 LUTs, 32 EBRs and 88
-multipliers for four lanes).
+the run record of the lane. The lane figure below comes from the
+whole-design synthesis recipe (``read_slang``, the keep attributes on the
+register copies, the control unmapping of ``flow/synth.sh`` and
+``synth_ecp5 -nowidelut``) with the lane flattened. The parts come from one
+synthesis of the lane with its hierarchy kept (``read_slang
+--keep-hierarchy``, ``synth_ecp5 -nowidelut -noflatten``), so their sum is
+above the flattened lane. The budget is a quarter of the requirements' line
+(8,800 LUTs, 32 EBRs and 88 multipliers for four lanes).
 
 =============================== =========== ====== ====== ======
 Part                            LUT4 equiv. FF     EBR    MULT
 =============================== =========== ====== ====== ======
-association unit (each of 2)    792         869    0      0
-expected phi                    267         300    0      0
-fit                             1,065       1,261  0      8
-tables, ``table_bank`` (7)      1,206       915    14     0
-lane, flattened                 4,161       4,180  14     8
+association unit (each of 2)    821         416    0      0
+expected phi                    189         232    0      0
+fit                             857         921    0      8
+tables and scrub agent          1,435       929    14     0
+step counters (3)               138         36     0      0
+lane, flattened                 3,890       2,905  14     8
 budget per lane                 2,200              8      22
 =============================== =========== ====== ====== ======
 
-LUT4 equivalents count a CCU2C as two LUT4. The parts were synthesized one
-at a time, so their sum is above the flattened lane. The expected-phi
-registers of the two units are 10 DPR16X4 in all. Seven ``ram_secded``
-tables took 1,727 LUT4 equivalents and the flattened lane 4,780 in the same
-recipe. The tables now hold seven datapath decoders, seven parity trees and
-one agent with one more decoder, and still twice the EBRs that the budget
-assumed.
+LUT4 equivalents count a CCU2C as two LUT4. The expected-phi registers of
+the two units are 10 DPR16X4 in all. The tables hold seven datapath
+decoders, seven parity trees and one agent with one more decoder, and still
+twice the EBRs that the budget assumed. The library cells (tables, agent and
+counters) are now 37 % of the lane's logic and 33 % of its flip-flops.
+
+Most of the flip-flops saved came out of the association pipeline. The bus
+word is no longer registered in the lane, the subtraction and the magnitude
+share a cycle, the tree takes two compare levels per cycle, and the wait for
+the fit moved to the 11-bit results. The LUT count fell far less, because the 24
+subtractions, 24 magnitudes and 22 compares per cycle that association
+needs are about 1,470 LUT4 equivalents, and the tables are library cells.

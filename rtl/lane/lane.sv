@@ -253,8 +253,9 @@ module lane
 
 `ifndef SYNTHESIS
   // Peaks and passes pair up in order. Every pass must start between
-  // PEAK_LEAD_MIN and PEAK_LEAD_MAX cycles after its own peak strobe, and
-  // the A10 and A7 strobes come in the same cycle.
+  // PEAK_LEAD_MIN and PEAK_LEAD_MAX cycles after its own peak strobe and
+  // after the previous pass has left the bus, and the A10 and A7 strobes
+  // come in the same cycle.
   localparam int PEAK_LEAD_MIN = 6;
   localparam int PEAK_LEAD_MAX = 14;
 
@@ -271,6 +272,8 @@ module lane
         else $error("lane: A10 and A7 peak strobes apart");
       if (peak_a10_valid || peak_a7_valid)
         peak_times.push_back(now);
+      assert (!(bus_start && bus_running))
+        else $error("lane: pass started before the previous pass left the bus");
       if (bus_start) begin
         assert (peak_times.size() > 0)
           else $error("lane: pass started without a peak");

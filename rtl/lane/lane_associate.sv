@@ -2,10 +2,11 @@
 //
 // The peak side writes the expected phi of every slot of the coming pass and
 // the seed record ahead of the pass. In each lane-bus cycle we subtract the
-// slot's expected phi from the 12 segments, reduce them to the nearest one in
-// a tree of compares, and check it against the window. The results of the
-// nine slots collect in a shift chain and are handed to the fit in the cycle
-// pass_done is high, sixteen cycles after the pass started.
+// slot's expected phi from the 12 segments as they come off the bus, and a
+// tree of compares reduces them to the nearest one in two more cycles. The
+// window check feeds a result chain that shifts in every cycle, and the fit
+// takes the nine slots from fixed places in it when pass_done is high,
+// seventeen cycles after the pass started.
 module lane_associate
   import trigger_pkg::*;
   import trigger_constants_pkg::*;
@@ -39,6 +40,15 @@ module lane_associate
     logic                      negative;
   } candidate_t;
 
+  typedef struct packed {
+    logic                     found;
+    logic [RESIDUAL_BITS-1:0] residual;
+  } result_t;
+
+  // Slot 8 has moved this far along the chain when pass_done is high.
+  localparam int RESULT_LAG = 5;
+  localparam int CHAIN = SLOTS + RESULT_LAG;
+
   function automatic logic [MAGNITUDE_BITS-1:0] window_at(logic [3:0] slot);
     for (int k = 0; k < SLOTS; k++)
       if (int'(slot) == k) return MAGNITUDE_BITS'(ASSOC_WINDOW[SEED_TYPE][superlayer_at(SEED_TYPE, k)]);
@@ -67,11 +77,22 @@ module lane_associate
     return lower;
   endfunction
 
-  // expected phi per slot
+  // expected phi per slot, read one cycle ahead of the bus
   logic signed [EXPECT_BITS-1:0] expected [SLOTS];
+  logic [3:0]                    next_slot;
+  logic signed [EXPECT_BITS-1:0] expected_inverse;
 
   always_ff @(posedge clk)
     if (expect_write) expected[expect_slot] <= expect_phi;
+
+  assign next_slot = bus_active && bus_slot != 4'(SLOTS - 1) ? bus_slot + 4'd1 : 4'd0;
+
+  // At the shortest peak lead a slot is written in the cycle before its bus
+  // slot, so that write is passed straight through. The value is registered
+  // inverted because synthesis would otherwise move the register to the RAM
+  // address and leave the RAM read in front of the subtraction.
+  always_ff @(posedge clk)
+    expected_inverse <= ~(expect_write && expect_slot == next_slot ? expect_phi : expected[next_slot]);
 
   // Seed records: the handover is written by the peak side and taken when the
   // pass starts, so a pass that finds no fresh handover has an invalid seed.
@@ -95,91 +116,57 @@ module lane_associate
     end
   end
 
-  // bus word and expected phi
-  bus_word_t                     word_1;
-  logic signed [EXPECT_BITS-1:0] expected_1;
-  logic                          valid_1;
-  logic [3:0]                    slot_1;
-
-  always_ff @(posedge clk) begin
-    word_1     <= bus_word;
-    expected_1 <= expected[bus_slot];
-    slot_1     <= bus_slot;
-    valid_1    <= bus_active && !reset;
-  end
-
-  // differences
-  logic signed [EXPECT_BITS-1:0] difference_2 [BUS_SEGMENTS];
-  logic [BUS_SEGMENTS-1:0]       present_2;
-  logic                          valid_2;
-  logic [3:0]                    slot_2;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < BUS_SEGMENTS; i++) begin
-      difference_2[i] <= $signed({3'b000, word_1[i].phi}) - expected_1;
-      present_2[i]    <= word_1[i].valid;
-    end
-    slot_2  <= slot_1;
-    valid_2 <= valid_1 && !reset;
-  end
-
-  // candidates
-  candidate_t candidate_3 [BUS_SEGMENTS];
-  logic       valid_3;
-  logic [3:0] slot_3;
+  // candidates from the bus word
+  candidate_t candidate_1 [BUS_SEGMENTS];
+  logic       valid_1;
+  logic [3:0] slot_1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUS_SEGMENTS; i++)
-      candidate_3[i] <= candidate_of(present_2[i], difference_2[i]);
-    slot_3  <= slot_2;
-    valid_3 <= valid_2 && !reset;
+      candidate_1[i] <= candidate_of(bus_word[i].valid, $signed({3'b000, bus_word[i].phi}) + expected_inverse
+                                    + EXPECT_BITS'(1));
+    slot_1  <= bus_slot;
+    valid_1 <= bus_active && !reset;
   end
 
-  // nearest of twelve in four levels
-  candidate_t level_4 [6];
-  candidate_t level_5 [3];
-  candidate_t level_6 [2];
-  candidate_t nearest_7;
-  logic [MAGNITUDE_BITS-1:0] window_7;
-  logic       valid_4, valid_5, valid_6, valid_7;
-  logic [3:0] slot_4, slot_5, slot_6, slot_7;
+  // nearest of each group of four, then of the three
+  candidate_t group_2 [3];
+  candidate_t nearest_3;
+  logic       valid_2, valid_3;
+  logic [3:0] slot_2, slot_3;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++)
-      level_4[i] <= nearer(candidate_3[2 * i], candidate_3[2 * i + 1]);
-    for (int i = 0; i < 3; i++)
-      level_5[i] <= nearer(level_4[2 * i], level_4[2 * i + 1]);
-    level_6[0] <= nearer(level_5[0], level_5[1]);
-    level_6[1] <= level_5[2];
-    nearest_7  <= nearer(level_6[0], level_6[1]);
-    window_7   <= window_at(slot_6);
+    for (int g = 0; g < 3; g++)
+      group_2[g] <= nearer(nearer(candidate_1[4 * g], candidate_1[4 * g + 1]),
+                           nearer(candidate_1[4 * g + 2], candidate_1[4 * g + 3]));
+    nearest_3 <= nearer(nearer(group_2[0], group_2[1]), group_2[2]);
 
-    {slot_4, slot_5, slot_6, slot_7} <= {slot_3, slot_4, slot_5, slot_6};
-    {valid_4, valid_5, valid_6, valid_7} <= reset ? 4'b0000 : {valid_3, valid_4, valid_5, valid_6};
+    {slot_2, slot_3} <= {slot_1, slot_2};
+    {valid_2, valid_3} <= reset ? 2'b00 : {valid_1, valid_2};
   end
 
-  // window check and result chain, newest slot first
-  logic                     hit_7;
-  logic [RESIDUAL_BITS-1:0] residual_7;
-  logic [SLOTS-1:0]              chain_found;
-  logic [SLOTS-1:0][RESIDUAL_BITS-1:0] chain_residual;
+  // window check into the result chain, newest first
+  result_t                    result_3;
+  result_t [CHAIN-1:0]        chain;
+  logic    [RESULT_LAG:0]     done;
 
-  assign hit_7      = !nearest_7.outside && nearest_7.magnitude <= window_7;
-  assign residual_7 = !hit_7             ? '0
-                    : nearest_7.negative ? -{1'b0, nearest_7.magnitude}
-                    :                      {1'b0, nearest_7.magnitude};
+  always_comb begin
+    result_3.found    = !nearest_3.outside && nearest_3.magnitude <= window_at(slot_3);
+    result_3.residual = !result_3.found     ? '0
+                      : nearest_3.negative ? -{1'b0, nearest_3.magnitude}
+                      :                      {1'b0, nearest_3.magnitude};
+  end
 
   always_ff @(posedge clk) begin
-    if (valid_7) begin
-      chain_found    <= {chain_found[SLOTS-2:0], hit_7};
-      chain_residual <= {chain_residual[SLOTS-2:0], residual_7};
-    end
-    pass_done <= valid_7 && slot_7 == 4'(SLOTS - 1) && !reset;
+    chain <= {chain[CHAIN-2:0], result_3};
+    done  <= reset ? '0 : {done[RESULT_LAG-1:0], valid_3 && slot_3 == 4'(SLOTS - 1)};
   end
+
+  assign pass_done = done[RESULT_LAG];
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_result
-    assign found[k]    = chain_found[SLOTS - 1 - k];
-    assign residual[k] = chain_residual[SLOTS - 1 - k];
+    assign found[k]    = chain[CHAIN - 1 - k].found;
+    assign residual[k] = chain[CHAIN - 1 - k].residual;
   end
 
 endmodule

@@ -2,8 +2,8 @@
 //
 // A peak strobe starts a nine-step sequence, and slot q of the coming pass
 // is worked on three cycles after step q. Each seed type reads its five EXPA
-// words from its own table in the step of the first slot that needs them and
-// keeps the last word for the slot after. The shared EXPB table is read six
+// words from its own table in the step of the first slot that needs them, and
+// the slot after uses the same word. The shared EXPB table is read six
 // times per pass, each pair word just before its first slot. We add the seed
 // phi to the EXPA field, one cycle later the EXPB field, and write the slot's
 // expected phi to the association unit. The seed record goes along with slot 0.
@@ -167,30 +167,25 @@ module lane_expect
     pair_tag   <= reset_vote ? '0 : {pair_tag[TABLE_LATENCY-2:0], pair_read};
   end
 
-  // seed phi plus EXPA, the last EXPA word and the pair words held
+  // Seed phi plus EXPA. The table's corrected read data holds until its next
+  // read, so the slot after a read takes the same word from the table port.
   logic [1:0]                   partial_valid;
   logic [1:0][3:0]              partial_slot;
   logic [1:0][EXPECT_BITS-2:0]  partial;
-  logic [1:0][2*FIELD_BITS-1:0] expa_word_held;
   logic [1:0][2*FIELD_BITS-1:0] pair_word;
 
   for (genvar t = 0; t < 2; t++) begin : g_partial
     logic [3:0]                   slot;
-    logic                         fresh;
-    logic [2*FIELD_BITS-1:0]      word;
     logic signed [FIELD_BITS-1:0] expa_field;
 
     assign slot       = slot_tag[TABLE_LATENCY-1];
-    assign fresh      = reads_expa(t, slot);
-    assign word       = fresh ? expa_data[t][2*FIELD_BITS-1:0] : expa_word_held[t];
-    assign expa_field = upper_field(t, slot) ? word[2*FIELD_BITS-1:FIELD_BITS] : word[FIELD_BITS-1:0];
+    assign expa_field = upper_field(t, slot) ? expa_data[t][2*FIELD_BITS-1:FIELD_BITS]
+                                             : expa_data[t][FIELD_BITS-1:0];
 
     always_ff @(posedge clk) begin
       partial[t]       <= $signed({2'b00, seed_phi[t]}) + (EXPECT_BITS-1)'(expa_field);
       partial_slot[t]  <= slot;
       partial_valid[t] <= slot_valid[TABLE_LATENCY-1] && !reset_vote;
-      if (fresh)
-        expa_word_held[t] <= expa_data[t][2*FIELD_BITS-1:0];
       if (pair_tag[TABLE_LATENCY-1].valid && pair_tag[TABLE_LATENCY-1].seed_type == 1'(t))
         pair_word[t] <= expb_data[2*FIELD_BITS-1:0];
     end

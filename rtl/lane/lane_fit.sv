@@ -1,13 +1,14 @@
 // Helix fit of the two seeds of a pass.
 //
-// When both association units finish a pass we form the arc points, the
-// stereo points and their masks, then read three words from each of ARCW, ZW0
+// When both association units finish a pass we keep the nine residuals and
+// the record fields of each seed, then read three words from each of ARCW, ZW0
 // and ZW1 for the A10 seed and three more for the A7 seed. Every word carries
-// two weights, so six multipliers take one word of each table per cycle and
-// three accumulators sum the products of a seed. The arc sum gives the
-// curvature change dk, and two more multipliers fold C0 dk and C1 dk into the
-// z fit. A seed's track leaves 14 cycles after its first table read, the A7
-// seed three cycles after the A10 seed.
+// two weights, so six multipliers take one word of each table per cycle, with
+// the pair points formed on the way in, and three accumulators sum the
+// products of a seed. The arc sum gives the curvature change dk, and two more
+// multipliers fold C0 dk and C1 dk into the z fit. A seed's track leaves 13
+// cycles after its first table read, the A7 seed three cycles after the A10
+// seed.
 module lane_fit
   import trigger_pkg::*;
   import trigger_constants_pkg::*;
@@ -68,10 +69,8 @@ module lane_fit
   typedef struct packed {
     logic       valid;
     logic [3:0] slot;
-    logic signed [11:0] curvature_code;
-    logic signed [11:0] dip_code;
-    logic [1:0] z0_error;
-    logic [3:0] missing;
+    logic [5:0] curv_half_bin;
+    logic [4:0] dip_half_bin;
     logic [9:0] mask;
   } record_t;
 
@@ -107,68 +106,56 @@ module lane_fit
     return 2'd3;
   endfunction
 
+  // points 0 to 2 are axial, 3 to 5 the pairs (U2, V3), (U5, V6), (U8, V9)
+  function automatic logic [5:0] arc_mask_of(int seed_type, logic [9:0] mask);
+    logic [2:0] pairs;
+    pairs = {mask[7] & mask[8], mask[4] & mask[5], mask[1] & mask[2]};
+    if (seed_type == 0) return {pairs, mask[6], mask[3], mask[0]};
+    return {pairs, mask[9], mask[3], mask[0]};
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [5:0] stereo_mask_of(logic [9:0] mask);
+    return {mask[8], mask[7], mask[5], mask[4], mask[2], mask[1]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic point_t pair_point(logic present, point_t first, point_t second);
+    logic signed [RESIDUAL_BITS:0] sum;
+    sum = first + second;
+    return present ? point_t'(sum >>> 1) : '0;
+  endfunction
+
   function automatic logic signed [FIELD_BITS-1:0] field(logic [TABLE_DATA_BITS-1:0] data, int index);
     return data[FIELD_BITS * index +: FIELD_BITS];
   endfunction
 
-  // arc and stereo points of a finished pass
-  point_t [1:0][5:0] arc_point;
-  point_t [1:0][5:0] stereo_point;
-  logic   [1:0][5:0] arc_mask;
-  logic   [1:0][5:0] stereo_mask;
-  logic   [1:0][5:0] arc_mask_now;
-  logic   [1:0][5:0] stereo_mask_now;
-  record_t [1:0]     record_1;
-  record_t [1:0]     record_2;
+  // residuals and record fields of a finished pass, axial ones first
+  point_t  [1:0][2:0] axial_point;
+  point_t  [1:0][5:0] stereo_point;
+  logic    [1:0][9:0] mask_now;
+  record_t [1:0]      record_1;
+  record_t [1:0]      record_2;
 
   for (genvar t = 0; t < 2; t++) begin : g_points
-    logic   [9:0]         hit;
-    point_t [9:0]         value;
-    point_t [5:0]         arc;
-    point_t [5:0]         stereo;
-    logic   [5:0]         arc_present;
-    logic   [5:0]         stereo_present;
     localparam int AXIAL [3] = t == 0 ? '{0, 3, 6} : '{0, 3, 9};
     localparam int STEREO [6] = '{1, 2, 4, 5, 7, 8};
+    point_t [9:0] value;
 
     for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      assign hit[superlayer_at(t, k)]   = found[t][k];
-      assign value[superlayer_at(t, k)] = residual[t][k];
+      assign mask_now[t][superlayer_at(t, k)] = found[t][k];
+      assign value[superlayer_at(t, k)]       = residual[t][k];
     end
-    assign hit[SEED_SUPERLAYER[t]]   = 1'b0;
-    assign value[SEED_SUPERLAYER[t]] = '0;
-
-    for (genvar i = 0; i < 3; i++) begin : g_axial
-      assign arc_present[i] = hit[AXIAL[i]];
-      assign arc[i]         = value[AXIAL[i]];
-    end
-
-    for (genvar i = 0; i < 3; i++) begin : g_pair
-      logic signed [RESIDUAL_BITS:0] pair_sum;
-      assign pair_sum           = value[3 * i + 1] + value[3 * i + 2];
-      assign arc_present[3 + i] = hit[3 * i + 1] && hit[3 * i + 2];
-      assign arc[3 + i]         = arc_present[3 + i] ? point_t'(pair_sum >>> 1) : '0;
-    end
-
-    for (genvar i = 0; i < 6; i++) begin : g_stereo
-      assign stereo_present[i] = hit[STEREO[i]];
-      assign stereo[i]         = value[STEREO[i]];
-    end
-
-    assign arc_mask_now[t]    = arc_present;
-    assign stereo_mask_now[t] = stereo_present;
+    assign mask_now[t][SEED_SUPERLAYER[t]] = 1'b0;
+    assign value[SEED_SUPERLAYER[t]]       = '0;
 
     always_ff @(posedge clk) begin
       if (pass_done) begin
-        arc_point[t]    <= arc;
-        stereo_point[t] <= stereo;
-        arc_mask[t]     <= arc_present;
-        stereo_mask[t]  <= stereo_present;
-        record_1[t]     <= '{valid: pass_seed[t].valid, slot: pass_seed[t].slot,
-                             curvature_code: curvature_code_of(pass_seed[t].curv_half_bin),
-                             dip_code: dip_code_of(pass_seed[t].dip_half_bin),
-                             z0_error: z0_error_of(stereo_present),
-                             missing: 4'(9 - $countones(hit)), mask: hit};
+        for (int i = 0; i < 3; i++) axial_point[t][i] <= value[AXIAL[i]];
+        for (int i = 0; i < 6; i++) stereo_point[t][i] <= value[STEREO[i]];
+        record_1[t] <= '{valid: pass_seed[t].valid, slot: pass_seed[t].slot,
+                         curv_half_bin: pass_seed[t].curv_half_bin,
+                         dip_half_bin: pass_seed[t].dip_half_bin, mask: mask_now[t]};
       end
     end
   end
@@ -190,8 +177,10 @@ module lane_fit
     .mismatch
   );
 
+  // The second copy is loaded in the cycle in which the previous pass's A7
+  // track takes its fields, one cycle before this pass's first code lookup.
   always_ff @(posedge clk)
-    if (running && step == 4'(SLOTS - 1)) record_2 <= record_1;
+    if (running && step == 4'(SLOTS - 3)) record_2 <= record_1;
 
   // Table reads from registered addresses and enables. When a pass finishes
   // the masks are taken straight from the association results.
@@ -207,14 +196,19 @@ module lane_fit
   read_tag_t       next_read;
   logic            next_zc_read;
   logic            next_zc_seed_type;
+  logic [1:0][9:0] next_mask;
   logic [1:0][5:0] next_arc_mask;
   logic [1:0][5:0] next_stereo_mask;
 
   assign next_read         = read_at(next_running, next_step);
-  assign next_zc_read      = next_running && (next_step == 4'd5 || next_step == 4'd8);
-  assign next_zc_seed_type = next_step == 4'd8;
-  assign next_arc_mask     = pass_done ? arc_mask_now : arc_mask;
-  assign next_stereo_mask  = pass_done ? stereo_mask_now : stereo_mask;
+  assign next_zc_read      = next_running && (next_step == 4'd4 || next_step == 4'd7);
+  assign next_zc_seed_type = next_step == 4'd7;
+
+  for (genvar t = 0; t < 2; t++) begin : g_next_mask
+    assign next_mask[t]        = pass_done ? mask_now[t] : record_1[t].mask;
+    assign next_arc_mask[t]    = arc_mask_of(t, next_mask[t]);
+    assign next_stereo_mask[t] = stereo_mask_of(next_mask[t]);
+  end
 
   // ZC is read so that C0 and C1 arrive with the seed's dk.
   always_ff @(posedge clk) begin
@@ -246,145 +240,163 @@ module lane_fit
   weight_t         z0_correction_weight;
   weight_t         dip_correction_weight;
 
+  read_tag_t          tag;
+  point_t    [2:0]    axial;
+  point_t    [5:0]    stereo;
+  logic      [5:0]    present;
+
+  assign tag     = read_tag[TABLE_LATENCY-1];
+  assign axial   = axial_point[tag.seed_type];
+  assign stereo  = stereo_point[tag.seed_type];
+  assign present = stereo_mask_of(record_1[tag.seed_type].mask);
+
   always_ff @(posedge clk) begin
-    read_tag_t tag;
-    tag = read_tag[TABLE_LATENCY-1];
     tag_4 <= reset_vote ? read_tag_t'('0) : tag;
     for (int i = 0; i < 2; i++) begin
       arc_weight_4[i]   <= field(arcw_data, i);
       z0_weight_4[i]    <= field(zw0_data, i);
       dip_weight_4[i]   <= field(zw1_data, i);
-      arc_point_4[i]    <= arc_point[tag.seed_type][2 * tag.word + i];
-      stereo_point_4[i] <= stereo_point[tag.seed_type][2 * tag.word + i];
+      stereo_point_4[i] <= stereo[2 * tag.word + i];
     end
+    case (tag.word)
+      2'd0:    arc_point_4 <= {axial[1], axial[0]};
+      2'd1:    arc_point_4 <= {pair_point(&present[1:0], stereo[0], stereo[1]), axial[2]};
+      default: arc_point_4 <= {pair_point(&present[5:4], stereo[4], stereo[5]),
+                               pair_point(&present[3:2], stereo[2], stereo[3])};
+    endcase
     if (zc_tag[TABLE_LATENCY-1]) begin
       z0_correction_weight  <= field(zc_data, 0);
       dip_correction_weight <= field(zc_data, 1);
     end
   end
 
-  // products
-  read_tag_t tag_5;
-  product_t [1:0] arc_product_5;
-  product_t [1:0] z0_product_5;
-  product_t [1:0] dip_product_5;
+  // products, which go straight from the multipliers into the word sums
+  product_t [1:0] arc_product;
+  product_t [1:0] z0_product;
+  product_t [1:0] dip_product;
 
-  always_ff @(posedge clk) begin
-    tag_5 <= reset_vote ? read_tag_t'('0) : tag_4;
-    for (int i = 0; i < 2; i++) begin
-      arc_product_5[i] <= arc_weight_4[i] * arc_point_4[i];
-      z0_product_5[i]  <= z0_weight_4[i] * stereo_point_4[i];
-      dip_product_5[i] <= dip_weight_4[i] * stereo_point_4[i];
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_product
+    assign arc_product[i] = arc_weight_4[i] * arc_point_4[i];
+    assign z0_product[i]  = z0_weight_4[i] * stereo_point_4[i];
+    assign dip_product[i] = dip_weight_4[i] * stereo_point_4[i];
   end
 
   // word sums
-  read_tag_t tag_6;
-  logic signed [SUM_BITS-1:0] arc_sum_6, z0_sum_6, dip_sum_6;
+  read_tag_t tag_5;
+  logic signed [SUM_BITS-1:0] arc_sum_5, z0_sum_5, dip_sum_5;
 
   always_ff @(posedge clk) begin
-    tag_6     <= reset_vote ? read_tag_t'('0) : tag_5;
-    arc_sum_6 <= SUM_BITS'(arc_product_5[0]) + SUM_BITS'(arc_product_5[1]);
-    z0_sum_6  <= SUM_BITS'(z0_product_5[0]) + SUM_BITS'(z0_product_5[1]);
-    dip_sum_6 <= SUM_BITS'(dip_product_5[0]) + SUM_BITS'(dip_product_5[1]);
+    tag_5     <= reset_vote ? read_tag_t'('0) : tag_4;
+    arc_sum_5 <= SUM_BITS'(arc_product[0]) + SUM_BITS'(arc_product[1]);
+    z0_sum_5  <= SUM_BITS'(z0_product[0]) + SUM_BITS'(z0_product[1]);
+    dip_sum_5 <= SUM_BITS'(dip_product[0]) + SUM_BITS'(dip_product[1]);
   end
 
   // Seed sums. The rounding constants of the later shifts start the sums.
-  read_tag_t tag_7;
-  logic signed [ACCUMULATOR_BITS-1:0] arc_total_7, z0_total_7, dip_total_7;
+  read_tag_t tag_6;
+  logic signed [ACCUMULATOR_BITS-1:0] arc_total_6, z0_total_6, dip_total_6;
 
   always_ff @(posedge clk) begin
-    tag_7 <= reset_vote ? read_tag_t'('0) : tag_6;
-    if (tag_6.valid) begin
-      arc_total_7 <= (tag_6.word == 2'd0 ? ARC_ROUND : arc_total_7) + ACCUMULATOR_BITS'(arc_sum_6);
-      z0_total_7  <= (tag_6.word == 2'd0 ? Z_ROUND : z0_total_7) + ACCUMULATOR_BITS'(z0_sum_6);
-      dip_total_7 <= (tag_6.word == 2'd0 ? Z_ROUND : dip_total_7) + ACCUMULATOR_BITS'(dip_sum_6);
+    tag_6 <= reset_vote ? read_tag_t'('0) : tag_5;
+    if (tag_5.valid) begin
+      arc_total_6 <= (tag_5.word == 2'd0 ? ARC_ROUND : arc_total_6) + ACCUMULATOR_BITS'(arc_sum_5);
+      z0_total_6  <= (tag_5.word == 2'd0 ? Z_ROUND : z0_total_6) + ACCUMULATOR_BITS'(z0_sum_5);
+      dip_total_6 <= (tag_5.word == 2'd0 ? Z_ROUND : dip_total_6) + ACCUMULATOR_BITS'(dip_sum_5);
     end
   end
 
+  // Curvature code of the seed whose sums finish next, looked up a cycle
+  // early to keep the table off the path through dk.
+  logic signed [11:0] curvature_code_6;
+
+  always_ff @(posedge clk)
+    curvature_code_6 <= curvature_code_of(record_2[tag_5.seed_type].curv_half_bin);
+
   // dk, its products and the curvature
-  logic seed_done_7;
-  logic signed [DK_BITS-1:0] dk_7;
+  logic seed_done_6;
+  logic signed [DK_BITS-1:0] dk_6;
 
-  assign seed_done_7 = tag_7.valid && tag_7.word == 2'd2;
-  assign dk_7        = DK_BITS'(arc_total_7 >>> ARC_SHIFT);
+  assign seed_done_6 = tag_6.valid && tag_6.word == 2'd2;
+  assign dk_6        = DK_BITS'(arc_total_6 >>> ARC_SHIFT);
 
-  logic       valid_8;
-  logic       seed_type_8;
-  logic signed [CORRECTION_BITS-1:0]  z0_correction_8, dip_correction_8;
-  logic signed [ACCUMULATOR_BITS-1:0] z0_total_8, dip_total_8;
-  logic signed [KAPPA_SUM_BITS-1:0]   kappa_sum_8;
+  // The corrections go straight from their multipliers into the z sums.
+  logic signed [CORRECTION_BITS-1:0] z0_correction, dip_correction;
+
+  assign z0_correction  = z0_correction_weight * dk_6;
+  assign dip_correction = dip_correction_weight * dk_6;
+
+  logic       valid_7;
+  logic       seed_type_7;
+  logic signed [Z_BITS-1:0]         z0_sum_7, dip_sum_7;
+  logic signed [KAPPA_SUM_BITS-1:0] kappa_sum_7;
 
   always_ff @(posedge clk) begin
-    valid_8          <= seed_done_7 && !reset_vote;
-    seed_type_8      <= tag_7.seed_type;
-    z0_correction_8  <= z0_correction_weight * dk_7;
-    dip_correction_8 <= dip_correction_weight * dk_7;
-    z0_total_8       <= z0_total_7;
-    dip_total_8      <= dip_total_7;
-    kappa_sum_8      <= KAPPA_SUM_BITS'(record_2[tag_7.seed_type].curvature_code) + KAPPA_SUM_BITS'(dk_7);
+    valid_7     <= seed_done_6 && !reset_vote;
+    seed_type_7 <= tag_6.seed_type;
+    z0_sum_7    <= Z_BITS'(z0_total_6) - Z_BITS'(z0_correction);
+    dip_sum_7   <= Z_BITS'(dip_total_6) - Z_BITS'(dip_correction);
+    kappa_sum_7 <= KAPPA_SUM_BITS'(curvature_code_6) + KAPPA_SUM_BITS'(dk_6);
   end
 
-  // z0 and dip sums with the correction
+  // z0 and dip shifted
+  logic       valid_8;
+  logic       seed_type_8;
+  logic signed [11:0]        z0_8, kappa_8;
+  logic signed [DT_BITS-1:0] dt_8;
+  logic signed [11:0]        dip_code_8;
+
+  always_ff @(posedge clk) begin
+    valid_8     <= valid_7 && !reset_vote;
+    seed_type_8 <= seed_type_7;
+    z0_8        <= saturate(32'(z0_sum_7 >>> Z_SHIFT));
+    dt_8        <= DT_BITS'(dip_sum_7 >>> Z_SHIFT);
+    kappa_8     <= saturate(32'(kappa_sum_7));
+    dip_code_8  <= dip_code_of(record_2[seed_type_7].dip_half_bin);
+  end
+
+  // dip
   logic       valid_9;
   logic       seed_type_9;
-  logic signed [Z_BITS-1:0] z0_sum_9, dip_sum_9;
-  logic signed [11:0]       kappa_9;
+  logic signed [11:0]             z0_9, kappa_9;
+  logic signed [TAN_SUM_BITS-1:0] tan_sum_9;
 
   always_ff @(posedge clk) begin
     valid_9     <= valid_8 && !reset_vote;
     seed_type_9 <= seed_type_8;
-    z0_sum_9    <= Z_BITS'(z0_total_8) - Z_BITS'(z0_correction_8);
-    dip_sum_9   <= Z_BITS'(dip_total_8) - Z_BITS'(dip_correction_8);
-    kappa_9     <= saturate(32'(kappa_sum_8));
+    z0_9        <= z0_8;
+    kappa_9     <= kappa_8;
+    tan_sum_9   <= TAN_SUM_BITS'(dip_code_8) + TAN_SUM_BITS'(dt_8);
   end
 
-  // shifts
+  // tan dip
   logic       valid_10;
   logic       seed_type_10;
-  logic signed [11:0]             z0_10, kappa_10;
-  logic signed [TAN_SUM_BITS-1:0] tan_sum_10;
-  logic signed [DT_BITS-1:0]      dt_9;
-
-  assign dt_9 = DT_BITS'(dip_sum_9 >>> Z_SHIFT);
+  logic signed [11:0] z0_10, kappa_10, tan_dip_10;
 
   always_ff @(posedge clk) begin
     valid_10     <= valid_9 && !reset_vote;
     seed_type_10 <= seed_type_9;
-    z0_10        <= saturate(32'(z0_sum_9 >>> Z_SHIFT));
+    z0_10        <= z0_9;
     kappa_10     <= kappa_9;
-    tan_sum_10   <= TAN_SUM_BITS'(record_2[seed_type_9].dip_code) + TAN_SUM_BITS'(dt_9);
-  end
-
-  // tan dip
-  logic       valid_11;
-  logic       seed_type_11;
-  logic signed [11:0] z0_11, kappa_11, tan_dip_11;
-
-  always_ff @(posedge clk) begin
-    valid_11     <= valid_10 && !reset_vote;
-    seed_type_11 <= seed_type_10;
-    z0_11        <= z0_10;
-    kappa_11     <= kappa_10;
-    tan_dip_11   <= saturate(32'(tan_sum_10));
+    tan_dip_10   <= saturate(32'(tan_sum_9));
   end
 
   // track record
   record_t finished;
 
-  assign finished = record_2[seed_type_11];
+  assign finished = record_2[seed_type_10];
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_codes;
-  assign unused_codes = ^{finished.curvature_code, finished.dip_code};
+  logic unused_bins;
+  assign unused_bins = ^{finished.curv_half_bin, finished.dip_half_bin};
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
-    track_valid <= valid_11 && !reset_vote;
-    if (valid_11 && finished.valid && !reset_vote)
-      track <= '{valid: 1'b1, seed_slot: finished.slot, curvature: kappa_11, tan_dip: tan_dip_11,
-                 z0: z0_11, z0_error: finished.z0_error, missing: finished.missing,
-                 assoc_mask: finished.mask, zero: '0};
+    track_valid <= valid_10 && !reset_vote;
+    if (valid_10 && finished.valid && !reset_vote)
+      track <= '{valid: 1'b1, seed_slot: finished.slot, curvature: kappa_10, tan_dip: tan_dip_10,
+                 z0: z0_10, z0_error: z0_error_of(stereo_mask_of(finished.mask)),
+                 missing: 4'(9 - $countones(finished.mask)), assoc_mask: finished.mask, zero: '0};
     else
       track <= '0;
   end

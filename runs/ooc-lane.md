@@ -121,3 +121,62 @@ With the `read_tag` stage of the fit cleared only at its input, as before, the `
 ## Not checked
 
 The bench never has port A read a word during its write-back, so the wait in WRITE is not covered by it. The bench's pass counts are too coarse to see a word read once too often per correction. Hold time was not looked at, the input ports are not timed out of context, and the region placement of the agent's three copies is left to the top level. `flow/rtl_files.txt`, `flow/lib/library.f` and the lane bench's source list do not yet name the two new files, so CI does not yet lint, build or test the lane with the bank. The whole-design figures above come from a copy of the file list with the two files added.
+
+# Lane pipeline reduced for the whole-design fit
+
+The whole design packs into 94 % of the logic cells and 89 % of the flip-flops, and the four lanes held 16,515 LUT4 equivalents and 15,469 flip-flops of it. One lane out of context had 4,180 flip-flops, of which about 3,300 were the lane's own pipeline registers and the rest the library's tables, agent and counters. We cut the pipeline registers without changing a port, cycle for cycle. The runs below use the file list of runs 7 to 12 and the shared flow on three seeds:
+
+    flow/ooc/ooc.sh -t lane -f LANE_FILELIST -o build/h-lane/ooc-exp7 \
+        -G 'TABLE_DIRECTORY="build/generated"' -s "1 2 3" -x --speed -x 8
+
+The synthesis figures come from the recipe of `flow/synth.sh` applied to `lane` alone (`read_slang -DSYNTHESIS`, the keep attributes on the register copies, `synth_ecp5 -nowidelut -run :map_ffs`, `dfflegalize` with `-mince 8 -minsrst 8`, then the rest of `synth_ecp5`), with the lane flattened. Part figures come from one more run with `read_slang --keep-hierarchy` and `synth_ecp5 -nowidelut -noflatten`.
+
+| Run | Netlist | Seeds | Fmax (MHz) | Worst path |
+|---|---|---|---|---|
+| 13 | committed lane (run 12), rebuilt | 1 to 3 | 133.2, 133.2, 133.5 | peak sequencer vote to the EXPB read register, 7.51 ns |
+| 14 | association and fit registers cut | 1 to 3 | 124.0, 129.7, 119.4 | seeds 1 and 2: bus sequencer, expected-phi LUT RAM, subtraction, magnitude. Seed 3: agent vote through the waiting count, 8.37 ns |
+| 15 | expected phi registered ahead of the subtraction | 1 to 3 | 124.2, 120.2, 125.6 | seed 2: fit tag, KHYP table, curvature sum, 8.32 ns |
+| 16 | codes looked up a cycle early, products unregistered | 1 to 3 | 127.6, 129.1, 129.6 | seeds 1 and 2: agent vote through the waiting count, 7.84 ns. Seed 3: multiplier input register, MULT18X18D, word sum, 7.72 ns |
+| 17 | corrections unregistered (final) | 1 to 3 | 128.5, 127.0, 126.7 | seed 1: seed sum, MULT18X18D, z sum, 7.79 ns. Seeds 2 and 3: agent vote through the waiting count, 7.90 ns |
+
+A netlist equal to run 15 in logic, differing only in how the one of the inverted subtraction was written, gave 122.1, 127.1 and 129.4 MHz, so the seeds spread by about 5 MHz on the same logic.
+
+Lines from run 17, seed 1:
+
+    Info: Max frequency for clock 'clk': 128.47 MHz (PASS at 120.00 MHz)
+    fit_unit.arc_total_6 -> ... z sum: 7.79 ns, 4.84 ns logic, 2.95 ns routing
+    Info:           TRELLIS_FF:    2905/  83640     3%
+    Info:         TRELLIS_COMB:    4384/  83640     5%
+
+## Cause and fix
+
+The association unit registered the bus word a second time (180 flip-flops per unit, though the frame register drives the lane buses from flip-flops), then the 17-bit differences, the candidates and four levels of the compare tree, and it held its nine results in a chain that waited for the fit. Now each unit reads a slot's expected phi one cycle early, takes the difference and the magnitude straight from the bus in one cycle, reduces twelve candidates to three and then to one with two compare levels per cycle, and shifts every result into a 14-place chain that shifts in every cycle. The fit takes slots 0 to 8 from fixed places, so the wait is paid at the 11-bit results. The fit kept the arc points, the pair points, two masks and record fields with looked-up codes, in two copies. It now keeps the residuals, the associated mask and the seed fields, forms the pair points at the multiplier inputs and looks up KHYP and TDIP once for both seeds. The expected-phi unit no longer holds the EXPA word for the next slot, because the table's read data holds until its next read.
+
+Run 14 lost 4 to 14 MHz against run 13. Synthesis had moved the expected-phi register in front of the LUT RAM as a registered address, so the RAM read, the subtraction and the magnitude formed one path. We register the value inverted, which synthesis cannot fold into the RAM, and add one instead of subtracting. Run 15 then showed the KHYP lookup and the curvature sum on one path, so both code tables are now read into registers one cycle early. Run 16 moves the fit's start to `b + 17` and drops the product registers, so each MULT18X18D feeds its word-sum adder directly, and run 17 does the same for the two `dk` corrections, which go straight into the z sums and replace the copies of the z totals. The multiplier paths are at 7.7 to 7.8 ns, and the other worst paths are the agent inside `table_bank`, which is library logic.
+
+| Change (flattened lane) | LUT4 | CCU2C | LUT4 + 2 CCU2C | FF |
+|---|---|---|---|---|
+| committed lane | 2,621 | 728 | 4,077 | 4,180 |
+| association pipeline | 2,630 | 722 | 4,074 (-3) | 3,236 (-944) |
+| fit residuals and fields, EXPA word from the table port | 2,416 | 718 | 3,852 (-222) | 3,047 (-189) |
+| expected phi registered inverted (timing) | 2,468 | 715 | 3,898 (+46) | 3,077 (+30) |
+| codes looked up a cycle early (timing) | 2,451 | 724 | 3,899 (+1) | 3,096 (+19) |
+| products unregistered, fit starts at `b + 17` | 2,480 | 718 | 3,916 (+17) | 2,971 (-125) |
+| corrections unregistered (final) | 2,480 | 705 | 3,890 (-26) | 2,905 (-66) |
+| change in all | | | -187 (-4.6 %) | -1,275 (-30.5 %) |
+
+The third row splits into the fit (-205 LUT4 equivalents, -133 flip-flops with the hierarchy kept) and the expected-phi unit (-56 and -56). DP16KD (14), MULT18X18D (8) and DPR16X4 (10) did not change. After packing, run 17 has 4,384 TRELLIS_COMB and 2,905 TRELLIS_FF against 4,622 and 4,180 in run 13. Four lanes would drop about 5,100 flip-flops and 750 LUT4 equivalents from the whole design, about 6 % of the device's flip-flops. Flip-flops with a set/reset input went from 626 on 25 nets to 548 on 17 nets, most of them in the library's tables.
+
+Two more changes were tried and not kept. Adding the products straight into the seed sums (a three-input sum, no word-sum stage, on the netlist of the third row) saved 74 flip-flops but cost 47 LUT4 equivalents, because yosys builds the three-input sum as a LUT compressor. Clamping dt to 14 bits before the dip code is added saved 18 flip-flops and cost 33 LUT4 equivalents.
+
+The LUT count fell by only 5 %, against the third that was aimed at, and the flip-flops by 30 %. The lane's 24 subtractions, 24 magnitudes and 22 compares per cycle take about 1,470 LUT4 equivalents, which no register change touches, and the library cells (tables, agent and counters) are 37 % of the lane's logic and 33 % of its flip-flops.
+
+## Lane and proc testbenches
+
+`make -C tb/lane run` passed all 15 steps after every change kept above. On the final netlist: the directed cases 92 to 428 checks each at leads 6 and 14, `random` 16,028 passed at both leads, `occupancy` 3,228, `reset` 0 of 190 runs failed, `reset-copy` 16,031, `upsets` and `upsets-scrubbing` 16,064 each, `upset-double` 16,028 and `scrub-rate` 988, all with 0 failed, and `bad-input`, `bad-latency` and `bad-image` still report their planted faults. No bench needed a changed hierarchical path, because the table instances kept their names. `make -C tb/proc run` on the final netlist passed all its steps: `ci` 10,374 passed (4,668 tracks), `upsets-ci` and `upsets-ci-registers` 51,884 each (23,644 tracks), and its ten planted faults and five upset self-test cases were all caught. In the `upsets-double` self-test, which upsets two copies of the proc sequencer on purpose, the lanes now also report passes started while another is on the bus, next to the older report of a pass without a peak.
+
+The simulation assertion for a pass that starts while another is on the bus was seen to fire in a throwaway testbench that started a second pass three cycles into the first, and to stay quiet when the second pass followed after nine cycles.
+
+## Not checked
+
+The lane-bus inputs now feed the subtraction and the magnitude without a lane register. Their path from the frame register's lane-bus flip-flops, which fan out to eight association units, is not timed out of context and must be read in the whole-design run. Hold time was not looked at. The agent path inside `table_bank` is the worst path on two of three seeds with 5 to 6 % margin. The whole design was not synthesized or placed with the smaller lane.

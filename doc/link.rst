@@ -73,7 +73,7 @@ live              1      every slot has been written since the link's last reset
 taps              4x7    present delay tap of each pair
 retrain_count     8      trainings started other than the one after reset, saturating
 bad_frames        16     bad frames while trained, saturating
-upset             49     one mismatch flag per triplicated register (see Protection)
+upset             42     one mismatch flag per triplicated register (see Protection)
 ================  =====  ============================================================
 
 These are the link's fields of the register map in the interface document
@@ -249,16 +249,28 @@ codeword (16 data bits, then 6 check bits, in the project's code). Frame word
 ``2 + i`` is segment ``i``, stored in RAM ``i mod 2`` at the 6-bit address
 ``{slot, i div 2}``. Word pairs 10 to 15 of each slot are unused.
 
-The receiver writes a segment one cycle after the word reaches its word
-register. With the first segment of a frame it clears the slot's good flag.
-One cycle after the CRC word it closes the slot: it writes the received tag,
-the verdict and the two status bits of word 22 into the slot's record, which
-is a triplicated register in the link domain, and marks the slot as written.
+The encoder sits between the word register and the RAM, so a segment is
+written at the clock edge that ends its cycle in the word register. With the
+first segment of a frame the receiver clears the slot's good flag. One cycle
+after the CRC word it closes the slot: it writes the received tag and the
+verdict into the slot's record, which is a triplicated register in the link
+domain, stores the two status bits of word 22 beside it and marks the slot as
+written.
+
+The slot of a read is ``read_frame[1:0]``, so only a tag whose two low bits
+are the slot's number can ever match. The record therefore keeps tag bits 11
+to 2 and a good flag that is set only for a good frame whose tag ends in the
+slot's number. For example, a good frame with tag 0x105 closed into slot 1
+leaves tag bits 0x41 and a set good flag, while the same frame closed into
+slot 2 leaves the good flag clear.
 
 A read of word pair ``p`` of frame ``k`` reads address ``{k mod 4, p}`` of both
 RAMs and the record of slot ``k mod 4``, and decodes both segments. Then
 
 ``read_slot_good = live and record good and record tag == read_frame``.
+
+The record's tag is compared with ``read_frame`` on the way into the proc
+side's capture register, so only the result crosses.
 
 ``live`` is high when all four slots have been written since the link's last
 reset and since it last left the trained state. Both events clear the written
@@ -341,16 +353,20 @@ and CRC words. The delay cell moves one tap every second cycle at most, so
 the frames next to each other can't be kept further apart.
 
 * If frame ``n + 1`` is good, the probe passes.
-* If it is bad, the probe fails. The pair's centre moves one tap away from the
-  probed side (it stays within 0 to 127).
+* If it is bad, the probe fails. Once the pair is back at its centre, the
+  centre moves one tap away from the probed side (it stays within 0 to 127)
+  and the pair takes that one step too.
 * A bad frame while the pair walks out or waits, frame ``n`` included, also
   ends the probe as a failed one. After a bad frame ``n`` the pair heads back
   at once, while frame ``n + 1`` is still arriving.
 * A probe that has not ended within 8 frames sends the pair back to its
-  centre without a change and is tried again with the same pair.
+  centre without a change and is tried again with the same pair. This
+  includes a return that has not reached the centre within 8 frames, and then
+  a failed probe leaves the centre where it was.
 
-Then the pair walks back to its centre, and the next pair is due. The margin
-stays as trained.
+Then the pair walks back to its centre, and the next pair is due. The walking
+tap takes the next pair's centre one cycle after the probes move on. The
+margin stays as trained.
 
 A failed probe costs one frame: frame ``n + 1``, or frame ``n`` when the probe
 fails there. It costs two when the eye edge has already moved past the
@@ -388,10 +404,12 @@ write happens while it is asserted. The ring's RAM contents are kept, and
 ``live`` keeps every slot masked until four fresh frames have been written.
 Training starts on the first cycle after the release.
 
-The proc reset (the vote of its three synchronizers) clears the read pipeline,
-so reads are ignored and all read outputs are zero while it is asserted. It
-leaves the records and the RAMs alone. A read in the first cycle after the
-release is served normally.
+The proc reset (the vote of its three synchronizers) clears the valid flags
+of the read pipeline, so reads are ignored while it is asserted.
+``read_valid`` drops at once, and the other read outputs are zero from the
+first proc clock edge in reset, because they are gated by the valid flag and
+have no reset of their own. The proc reset leaves the records and the RAMs
+alone. A read in the first cycle after the release is served normally.
 
 Protection
 ----------
@@ -399,42 +417,83 @@ Protection
 Every state machine, counter, alignment value and tap is a ``tmr_reg``, whose
 copies take their resets from the three synchronizers. The link's own
 registers hold everything that the shared training and probing logic needs,
-and each pair keeps its parked centre, its margin, its bit offset and its
-position. The ring adds the four slot records and the written marks. That is
-296 triplicated bits per link unit.
+and each pair keeps only its centre, its eye record and its bit offset. The
+ring adds the four slot records and the written marks. That is 248
+triplicated bits per link unit.
 
-A pair that is not the active one always sits at its parked centre, so its
-tap needs no register of its own. The walking tap and the centre of the
-active pair are parked in the pair, or taken from the next pair, only while
-the pair is settled, and a link loss loads every delay cell and clears every
-centre. The next pair's centre and the centre that a failed probe moves to
-are worked out one cycle ahead, for timing, and are triplicated as well,
-because they are written into the centre and the tap.
+The link state (13 states), the probe state (16) and the tap test state (5)
+are one-hot. State numbers would save 69 flip-flops, but their decode adds a
+LUT level behind every vote, and with the copies kept apart the link clock
+then misses 160 MHz out of context. The timer counts cycles during training
+and verdicts for the probes once the link is trained, so the probes need no
+counter of their own, and the frames of a tap test are told apart by the
+timer as well.
+
+The position of each pair is not kept. During training one register follows
+the position of the active pair: a hunt clears it and a lock sets it to word
+3. Pair 0's lock sets the word position one behind pair 0, and every later
+lock stores its pair's position relative to pair 0 (-3 to 3, or out of range)
+in the pair's 3-bit alignment field. After the deskew the same fields hold the
+delays of 0 to 3 cycles, and pair ``p`` is at the word position plus one plus
+its delay, so the probes take their timing from the word position and the
+active pair's delay. For example, a
+pair that locks (and so is at word 3) while pair 0 is at word 5 stores -2. If
+it is the latest pair, the deskew leaves it a delay of 0 and pair 0 a delay
+of 2.
+
+The eye record of the pair under training is kept in that pair's own
+registers. A record that closes a new best run of ``n`` passing taps tested
+writes ``h`` into the pair's margin register (``h = n``, or ``n + 1`` for a
+run that ends at the last tap, so the eye is ``2h - 1`` taps wide) and the
+run's centre into its centre register. The margin comes from the voted run
+count. The centre is worked out one cycle ahead, in the last cycle of TEST,
+from the voted tap and run count into a triplicated register (the centre
+ahead). The adder and the centre write behind it are too long for one cycle
+at the 160 MHz out-of-context target. The tap and the run count do not change
+between the two cycles.
+Nothing reads the eye record until the sweep is over, so CHOOSE needs no write
+of its own, and every value written into a centre or margin comes from voted
+registers. The probe points are worked out from ``h`` (probe margin
+``h - 1 - GUARD``, at least 1) in a pipeline that is rebuilt every cycle.
+
+A pair that is not the active one always sits at its centre, so its tap needs
+no register of its own. The walking tap takes the new active pair's centre
+one cycle after the probes move on. It reads it from the next centre, a
+triplicated register that holds the centre of the pair after the active one
+and is rebuilt every cycle, which keeps the pair multiplexer off the tap. A
+link loss loads every delay cell and clears every centre and eye record. A
+failed probe moves the centre one tap in SHIFT. The new value is worked out
+in the cycle before, when the pair has settled at its centre, into the centre
+ahead, from the voted walking tap and the probe side. It stays at the centre
+at tap 0 or 127.
+
+The status bits of a slot are frame data that no decision uses, like the
+segments beside them, so they are plain registers (cleared by the link
+reset). An upset there changes the status of that one frame.
 
 The other registers are datapath and either hold one frame or are rebuilt
 from voted state every cycle, so an upset in them spoils at most one frame, one
 probe or one training attempt:
 
 * the raw nibble history, aligned nibbles, pair delay lines, word register,
-  CRC and frame check flags (one frame),
-* the position, timer and probe count flags, walker decisions, the waiting,
-  inner and probe points and the one-hot copy of the active pair (rebuilt
-  every cycle, one frame or one probe). A wrong walker decision moves the
-  delay cell and the tap register together, so they never disagree.
-* the flag that moves the centre after a failed probe (one tap of one centre,
-  which later probes move back),
+  CRC, tag comparison and frame check flags (one frame),
+* the position, timer and probe count flags, walker decisions, the walking
+  and last-pair flags, the copies of the active pair's centre, margin and
+  delay, the inner, waiting and probe points (rebuilt every cycle, one frame
+  or one probe). A wrong walker decision
+  moves the delay cell and the tap register together, so they never
+  disagree.
+* the failed-probe flag on its way from the verdict to the probe state (one
+  tap of one centre, which later probes move back),
 * the edge detector of the frame boundary (one local boundary, corrected by
   the next one),
 * the tap test's history, pattern and candidate table, the lock flag and
-  offset on their way to the pair, the eye comparisons and the skew round
-  (training only, and a wrong lock or skew fails the final frame check). The
-  lock counts only while the test shows its pass, so a stray lock flag can't
-  move a trained pair.
-* the chosen centre and margin, which are written into their registers once
-  at the end of a pair's sweep (training only, and a wrong centre is moved by
-  the probes one tap per failed probe),
-* the ring's write and read pipelines (one segment, and a wrong segment fails
-  its SECDED check or the frame).
+  offset on their way to the pair, the eye comparisons, the record's decision
+  to close a best run, and the latest pair and delays of the deskew (training only, and a wrong lock or skew fails the
+  final frame check). The lock counts only while the test shows its pass, so
+  a stray lock flag can't move a trained pair.
+* the ring's read pipeline and the slot status bits (one segment or one
+  frame's status, and a wrong segment fails its SECDED check or the frame).
 
 The mismatch flags leave in ``upset``, one per triplicated register. The total
 is ``RECEIVER_UPSETS + RING_UPSETS`` in ``link_pkg``.
@@ -442,18 +501,17 @@ is ``RECEIVER_UPSETS + RING_UPSETS`` in ``link_pkg``.
 ==================  ==============================================================
 Bits                Registers
 ==================  ==============================================================
-0 to 11             link state, timer, active pair, word position, pair delays,
-                    confirmation, run of bad frames, frame cycle, local frame
-                    number, frame number loaded, slot, frame written
-12 to 18            probe state, probe timer, probe side, walking tap, move,
-                    direction, load
-19 to 23            tap test state, frame count of the test, run length, eye end,
-                    eye width
-24 to 26            retrain count, bad-frame count, centre of the active pair
-27                  next pair's centre and followed centre
-28 + 4p to 31 + 4p  pair ``p``: parked centre, margin, bit offset, position
-44 to 47            slot records 0 to 3
-48                  written marks
+0 to 12             link state, timer, active pair, word position, active pair's
+                    position, alignment fields, confirmation, run of bad frames,
+                    frame cycle, local frame number, frame number loaded, slot,
+                    frame written
+13 to 18            probe state, probe side, walking tap, move, direction, load
+19 to 20            tap test state, run count of the eye record
+21 to 22            retrain count, bad-frame count
+23 to 24            centre ahead, next centre
+25 + 3p to 27 + 3p  pair ``p``: centre, margin (eye record), bit offset
+37 to 40            slot records 0 to 3
+41                  written marks
 ==================  ==============================================================
 
 Assumed figures

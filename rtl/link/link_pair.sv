@@ -1,6 +1,6 @@
 // One input pair of a link: what differs from pair to pair. Only the pair the
 // link selects takes the shared logic's writes, and the others sit at their
-// parked centres.
+// own centres.
 module link_pair
   import link_pkg::*;
 (
@@ -11,18 +11,16 @@ module link_pair
 
   input  logic             selected,
   input  logic             load,
-  input  logic             hunt,
   input  logic             lock,
   input  logic [1:0]       lock_offset,
-  input  logic             park,
-  input  logic [6:0]       park_centre,
-  input  logic             choose,
-  input  logic [5:0]       chosen_margin,
+  input  logic             centre_write,
+  input  logic [6:0]       centre_data,
+  input  logic             margin_write,
+  input  logic [6:0]       margin_data,
 
   output logic [3:0]       nibble,
-  output logic [4:0]       position,
   output logic [6:0]       centre,
-  output logic [5:0]       margin,
+  output logic [6:0]       margin,
   output logic [PAIR_UPSETS-1:0] upset
 );
 
@@ -39,30 +37,18 @@ module link_pair
     nibble  <= history_slice({history[1], history[0]}, offset);
   end
 
-  // position in the frame
-  logic [4:0] position_next;
-
-  always_comb begin
-    position_next = position == 5'(FRAME_WORDS - 1) ? 5'd0 : position + 5'd1;
-    if (selected && lock) position_next = 5'(WORD_FIRST + 1);
-    if (selected && hunt) position_next = '0;
-  end
-
   // triplicated registers
   tmr_reg #(.WIDTH(7)) centre_reg (
-    .clk, .reset, .write_enable(load || (selected && park)), .write_data(load ? 7'd0 : park_centre),
+    .clk, .reset, .write_enable(load || (selected && centre_write)), .write_data(centre_data),
     .value(centre), .mismatch(upset[0])
   );
-  tmr_reg #(.WIDTH(6)) margin_reg (
-    .clk, .reset, .write_enable(selected && choose), .write_data(chosen_margin), .value(margin),
+  tmr_reg #(.WIDTH(7)) margin_reg (
+    .clk, .reset, .write_enable(load || (selected && margin_write)), .write_data(margin_data), .value(margin),
     .mismatch(upset[1])
   );
   tmr_reg #(.WIDTH(2)) offset_reg (
     .clk, .reset, .write_enable(selected && lock), .write_data(lock_offset), .value(offset),
     .mismatch(upset[2])
-  );
-  tmr_reg #(.WIDTH(5)) position_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(position_next), .value(position), .mismatch(upset[3])
   );
 
 endmodule

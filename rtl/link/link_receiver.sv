@@ -46,7 +46,7 @@ module link_receiver
   output logic [RECEIVER_UPSETS-1:0] upset
 );
 
-  // link states, one bit each
+  // link states
   localparam int START        = 0;
   localparam int SETTLE       = 1;
   localparam int TEST         = 2;
@@ -62,28 +62,32 @@ module link_receiver
   localparam int TRAINED      = 12;
   localparam int LINK_STATES  = 13;
 
-  typedef enum logic [2:0] {
-    TEST_IDLE,
-    TEST_HUNT,
-    TEST_SELECT,
-    TEST_PASS,
-    TEST_FAIL
-  } test_state_t;
+  // tap test states
+  localparam int TEST_IDLE   = 0;
+  localparam int TEST_HUNT   = 1;
+  localparam int TEST_SELECT = 2;
+  localparam int TEST_PASS   = 3;
+  localparam int TEST_FAIL   = 4;
+  localparam int TEST_STATES = 5;
 
-  // probe states, one bit each
-  localparam int PROBE_IDLE     = 0;
-  localparam int PROBE_START    = 1;
-  localparam int PROBE_OUT      = 2;
-  localparam int PROBE_WAIT     = 3;
-  localparam int PROBE_ARMED    = 4;
-  localparam int PROBE_APPROACH = 5;
-  localparam int PROBE_HOLD     = 6;
-  localparam int PROBE_EVAL     = 7;
-  localparam int PROBE_FOLLOW   = 8;
-  localparam int PROBE_GUARD    = 9;
-  localparam int PROBE_RETURN   = 10;
-  localparam int PROBE_NEXT     = 11;
-  localparam int PROBE_STATES   = 12;
+  // probe states
+  localparam int PROBE_IDLE          = 0;
+  localparam int PROBE_START         = 1;
+  localparam int PROBE_OUT           = 2;
+  localparam int PROBE_WAIT          = 3;
+  localparam int PROBE_ARMED         = 4;
+  localparam int PROBE_APPROACH      = 5;
+  localparam int PROBE_HOLD          = 6;
+  localparam int PROBE_EVAL          = 7;
+  localparam int PROBE_FOLLOW        = 8;
+  localparam int PROBE_GUARD         = 9;
+  localparam int PROBE_RETURN        = 10;
+  localparam int PROBE_NEXT          = 11;
+  localparam int PROBE_LOAD          = 12;
+  localparam int PROBE_GUARD_FAILED  = 13;
+  localparam int PROBE_RETURN_FAILED = 14;
+  localparam int PROBE_SHIFT         = 15;
+  localparam int PROBE_STATES        = 16;
 
   // The sweep tests every second tap, 0 to 126.
   localparam int LAST_SWEEP_TAP = MAX_TAP - 1;
@@ -92,7 +96,6 @@ module link_receiver
   localparam int TEST_CYCLES    = (HUNT_FRAMES + 2) * FRAME_WORDS;
   localparam int CONFIRM_CYCLES = 8 * FRAME_WORDS;
   localparam int TIMER_WIDTH    = $clog2((TEST_CYCLES > CONFIRM_CYCLES ? TEST_CYCLES : CONFIRM_CYCLES) + 1);
-  localparam int FRAMES_WIDTH   = $clog2(HUNT_FRAMES);
   localparam int PROBE_WIDTH    = $clog2(PROBE_INTERVAL > 8 ? PROBE_INTERVAL : 8);
 
   // The probe step is decided at this position of the frame before the
@@ -127,7 +130,6 @@ module link_receiver
   logic [TIMER_WIDTH-1:0]  timer;
   logic [1:0]              active;
   logic [4:0]              word_position;
-  logic [3:0][1:0]         skew;
   logic                    confirmed;
   logic [1:0]              bad_run;
   logic [4:0]              frame_cycle;
@@ -142,16 +144,16 @@ module link_receiver
   logic                    move;
   logic                    direction;
   logic                    load_n;
-  test_state_t             test_state;
-  logic [FRAMES_WIDTH-1:0] frames_seen;
-  logic [7:0]              run_length;
-  logic [6:0]              best_end;
-  logic [7:0]              best_width;
+  logic [TEST_STATES-1:0]  test_state;
+  logic [6:0]              run_taps;
 
   logic [LINK_STATES-1:0]  state_next;
   logic [TIMER_WIDTH-1:0]  timer_next;
   logic [1:0]              active_next;
   logic [4:0]              word_position_next;
+  logic [4:0]              active_position;
+  logic [4:0]              active_position_next;
+  logic                    tap_load;
   logic                    confirmed_next;
   logic [1:0]              bad_run_next;
   logic [4:0]              frame_cycle_next;
@@ -167,20 +169,20 @@ module link_receiver
   logic                    move_next;
   logic                    direction_write;
   logic                    direction_next;
-  test_state_t             test_state_next;
-  logic                    frames_write;
-  logic [FRAMES_WIDTH-1:0] frames_next;
+  logic [TEST_STATES-1:0]  test_state_next;
   logic                    run_write;
-  logic [7:0]              run_length_next;
-  logic                    best_write;
-  logic [6:0]              best_end_next;
-  logic [7:0]              best_width_next;
+  logic [6:0]              run_taps_next;
+  logic                    record_close;
+  logic [6:0]              best_taps;
+  logic [6:0]              best_taps_next;
+  logic [6:0]              centre_ahead;
+  logic [6:0]              centre_ahead_next;
+  logic [6:0]              next_centre;
 
   // pairs
   logic [3:0][3:0] nibbles;
-  logic [3:0][4:0] positions;
   logic [3:0][6:0] centres;
-  logic [3:0][5:0] margins;
+  logic [3:0][6:0] margins;
   logic            load;
   logic            hunt;
   logic            hunt_hit;
@@ -188,9 +190,10 @@ module link_receiver
   logic            lock;
   logic [1:0]      lock_offset;
   logic            choose_done;
-  logic [6:0]      chosen_centre;
-  logic [5:0]      chosen_margin;
-  logic            park;
+  logic            margin_write;
+  logic [6:0]      margin_next;
+  logic            centre_write;
+  logic [6:0]      centre_next;
   logic [6:0]      centre;
   logic            deskew_pass;
 
@@ -201,15 +204,13 @@ module link_receiver
       .pair_data     (link_data[4*p +: 4]),
       .selected      (active == 2'(p)),
       .load,
-      .hunt,
       .lock,
       .lock_offset,
-      .park,
-      .park_centre   (centre),
-      .choose        (choose_done),
-      .chosen_margin,
+      .centre_write,
+      .centre_data   (centre_next),
+      .margin_write,
+      .margin_data   (margin_next),
       .nibble        (nibbles[p]),
-      .position      (positions[p]),
       .centre        (centres[p]),
       .margin        (margins[p]),
       .upset         (upset[LINK_UPSETS + PAIR_UPSETS * p +: PAIR_UPSETS])
@@ -217,89 +218,117 @@ module link_receiver
   end
 
   // active pair
-  // The walking tap and the centre here are the active pair's. Every other
-  // pair sits at its parked centre, which is 0 from the load of all delay
-  // cells until the pair has been trained.
-  logic [5:0] margin_active;
-  logic [4:0] position_active;
-  logic [6:0] centre_following;
+  // The walking tap is the active pair's. Every other pair sits at its
+  // centre, which is 0 from the load of all delay cells until the pair has
+  // been trained. The walking tap takes the new pair's centre one cycle after
+  // the probes move on, and until then the pair shows its centre.
+  logic [6:0] margin_active;
 
   always_comb
-    for (int p = 0; p < PAIRS; p++) taps[p] = active == 2'(p) ? tap : centres[p];
+    for (int p = 0; p < PAIRS; p++)
+      taps[p] = active == 2'(p) && !probe_state[PROBE_LOAD] ? tap : centres[p];
 
-  // The tap test reads its table at the active pair's position through a
-  // one-hot copy of the pair number, one cycle old, which keeps the vote off
-  // that path. The pair number never changes during a test.
-  logic [3:0] active_select;
-
-  always_ff @(posedge clk)
-    active_select <= 4'b0001 << active;
+  // The comparisons and the probe points see the active pair's centre and
+  // margin through registered copies, rebuilt every cycle, which keeps the
+  // votes and the pair multiplexer off their paths.
+  logic [6:0] centre_copy;
+  logic [6:0] margin_copy;
 
   always_comb begin
-    margin_active   = margins[active];
-    position_active = '0;
-    for (int p = 0; p < PAIRS; p++)
-      if (active_select[p]) position_active = position_active | positions[p];
+    centre        = centres[active];
+    margin_active = margins[active];
+  end
+
+  always_ff @(posedge clk) begin
+    centre_copy <= centre;
+    margin_copy <= margin_active;
   end
 
   // pair skew
-  // Each pair's position is taken relative to pair 0 in the range -12 to 11,
-  // and every pair is delayed to the latest one. The relative positions don't
-  // change while the pairs hold their lock, so one subtractor visits the pairs
-  // in turn: every round of eight cycles finds the latest pair first and then
-  // the delay of each pair, and the deskew state waits for a whole round after
-  // the last lock.
-  logic [2:0]         skew_step;
-  logic [4:0]         skew_position;
-  logic [4:0]         skew_base;
-  logic [1:0]         skew_pair_read;
-  logic               skew_second_read;
-  logic [1:0]         skew_pair;
-  logic               skew_second;
-  logic signed [5:0]  relative;
-  logic signed [5:0]  latest_seen;
-  logic signed [5:0]  latest;
-  logic               skew_ok_seen;
-  logic [3:0][1:0]    skew_found;
-  logic               skew_ok;
-  logic [4:0]         deskew_position;
+  // Once pair 0 is locked, the word position runs one behind pair 0's own
+  // position. Every later lock takes its pair's position relative to pair 0
+  // from the word position, in the range -12 to 11, and keeps it in the
+  // pair's alignment register as -3 to 3, or FAR beyond that. The deskew
+  // then delays every pair to the latest one and leaves the delays in the
+  // same registers. The relative positions are final one cycle after the
+  // last lock, and the registered result is ready long before the deskew
+  // state ends.
+  localparam logic signed [2:0] FAR = 3'sb100;
+
+  logic signed [2:0]       lock_relative;
+  logic [3:0][2:0]         align;
+  logic [3:0][2:0]         align_next;
+  logic                    align_write;
+  logic [3:0][1:0]         skew;
+  logic [3:0][1:0]         skew_found;
+  logic                    skew_ok;
+  logic [4:0]              deskew_position;
+
+  // relative position of a pair locking now, by word position
+  function automatic logic [31:0][2:0] relative_table();
+    logic [31:0][2:0] table_out;
+    for (int position = 0; position < 32; position++) begin
+      int difference;
+      difference = (WORD_FIRST - 1 - position + 2 * FRAME_WORDS) % FRAME_WORDS;
+      if (difference >= FRAME_WORDS / 2) difference -= FRAME_WORDS;
+      table_out[position] = difference >= -3 && difference <= 3 ? 3'(difference) : FAR;
+    end
+    return table_out;
+  endfunction
+
+  localparam logic [31:0][2:0] RELATIVE = relative_table();
+
+  assign lock_relative = active == 2'd0 ? 3'sd0 : RELATIVE[word_position];
+
+  // The latest pair is found in one stage and the delays in the next. The
+  // latest position is the highest of 0 to -3 that no pair lies below, and a
+  // pair beyond the range has none.
+  logic signed [2:0] latest;
+  logic              far;
 
   always_ff @(posedge clk) begin
-    logic signed [5:0] difference;
-    logic signed [5:0] spread;
-    logic              ok;
-
-    skew_step        <= skew_step + 3'd1;
-    skew_position    <= positions[skew_step[1:0]];
-    skew_base        <= positions[0];
-    skew_pair_read   <= skew_step[1:0];
-    skew_second_read <= skew_step[2];
-
-    skew_pair   <= skew_pair_read;
-    skew_second <= skew_second_read;
-    difference   = $signed({1'b0, skew_position}) - $signed({1'b0, skew_base});
-    relative    <= difference < -6'sd12 ? difference + 6'sd24
-                 : difference > 6'sd11 ? difference - 6'sd24 : difference;
-
-    spread = relative - latest;
-    ok     = (skew_pair == 2'd0 || skew_ok_seen) && (spread[5] || spread[4:0] <= 5'(MAX_SKEW));
-    if (!skew_second) begin
-      if (skew_pair == 2'd0 || relative < latest_seen) latest_seen <= relative;
-      if (skew_pair == 2'd3) latest <= relative < latest_seen ? relative : latest_seen;
-    end else begin
-      skew_found[skew_pair] <= spread[1:0];
-      skew_ok_seen          <= ok;
-      if (skew_pair == 2'd3) skew_ok <= ok;
+    logic [3:0]        none_below;
+    logic signed [2:0] floor_value;
+    for (int level = 0; level < 4; level++) begin
+      floor_value       = 3'(-level);
+      none_below[level] = 1'b1;
+      for (int p = 0; p < PAIRS; p++)
+        if ($signed(align[p]) < floor_value) none_below[level] = 1'b0;
     end
+    latest <= none_below[0] ? 3'sd0 : none_below[1] ? -3'sd1 : none_below[2] ? -3'sd2 : -3'sd3;
+    far    <= !none_below[3];
   end
 
-  // Registered, so it is taken one position ahead.
+  always_ff @(posedge clk) begin
+    logic       ok;
+    logic [2:0] delay;
+    ok = !far;
+    for (int p = 0; p < PAIRS; p++) begin
+      delay          = align[p] - 3'(latest);
+      skew_found[p] <= delay[1:0];
+      if (delay > 3'(MAX_SKEW)) ok = 1'b0;
+    end
+    skew_ok <= ok;
+  end
+
+  // Registered, so it is taken one position ahead. Pair 0 is one ahead of
+  // the word position.
   always_ff @(posedge clk) begin
     logic [5:0] ahead;
-    ahead = {1'b0, positions[0]} + 6'd1 - {4'd0, skew_found[0]};
+    ahead = {1'b0, word_position} + 6'd2 - {4'd0, skew_found[0]};
     if (ahead[5]) ahead = ahead + 6'(FRAME_WORDS);
     else if (ahead >= 6'(FRAME_WORDS)) ahead = ahead - 6'(FRAME_WORDS);
     deskew_position <= ahead[4:0];
+  end
+
+  always_comb begin
+    align_write = lock || deskew_pass;
+    for (int p = 0; p < PAIRS; p++) begin
+      align_next[p] = align[p];
+      if (lock && active == 2'(p)) align_next[p] = lock_relative;
+      if (deskew_pass) align_next[p] = {1'b0, skew_found[p]};
+      skew[p] = align[p][1:0];
+    end
   end
 
   // deskew lines and word register
@@ -315,10 +344,30 @@ module link_receiver
   // position flags of the next cycle
   // They come from the present position rather than the next one, which
   // keeps the increment off their paths. Deskew is the only jump of the word
-  // position, and hunt and lock are the only jumps of a pair's position.
+  // position that matters here (the jump at pair 0's lock comes long before
+  // any frame is checked), and hunt and lock are the only jumps of the
+  // active pair's position. Once the link is trained, pair p is at the word
+  // position plus one plus its delay, so the probe flags are taken from the
+  // word position, one value for each delay of the active pair.
   localparam int APPROACH_BEFORE = (APPROACH_POSITION + FRAME_WORDS - 1) % FRAME_WORDS;
   localparam int HOLD_BEFORE     = (HOLD_POSITION + FRAME_WORDS - 1) % FRAME_WORDS;
   localparam int LAST_BEFORE     = (HOLD_LAST + FRAME_WORDS - 1) % FRAME_WORDS;
+
+  function automatic logic [3:0][4:0] word_positions(int pair_position);
+    logic [3:0][4:0] positions;
+    for (int delay = 0; delay < 4; delay++)
+      positions[delay] = 5'((pair_position - 1 - delay + 2 * FRAME_WORDS) % FRAME_WORDS);
+    return positions;
+  endfunction
+
+  localparam logic [3:0][4:0] APPROACH_WORDS = word_positions(APPROACH_BEFORE);
+  localparam logic [3:0][4:0] HOLD_WORDS     = word_positions(HOLD_BEFORE);
+  localparam logic [3:0][4:0] LAST_WORDS     = word_positions(LAST_BEFORE);
+
+  logic [1:0] skew_active;
+
+  always_ff @(posedge clk)
+    skew_active <= skew[active];
 
   logic at_sync;
   logic at_header;
@@ -326,26 +375,14 @@ module link_receiver
   logic at_segment;
   logic at_status;
   logic at_crc;
-  logic       at_approach;
-  logic       at_hold;
-  logic       at_hold_last;
-  logic       at_frame_end;
-  logic [3:0] ends_next;
-  logic [3:0] approaches_next;
-  logic [3:0] holds_next;
-  logic [3:0] hold_lasts_next;
+  logic at_approach;
+  logic at_hold;
+  logic at_hold_last;
+  logic at_frame_end;
 
   function automatic logic word_next_is(logic jump, logic [4:0] jump_position, logic [4:0] position, int index);
     return jump ? jump_position == 5'(index) : position == 5'((index + FRAME_WORDS - 1) % FRAME_WORDS);
   endfunction
-
-  always_comb
-    for (int p = 0; p < PAIRS; p++) begin
-      ends_next[p]       = positions[p] == 5'(FRAME_WORDS - 2);
-      approaches_next[p] = positions[p] == 5'(APPROACH_BEFORE);
-      holds_next[p]      = positions[p] == 5'(HOLD_BEFORE);
-      hold_lasts_next[p] = positions[p] == 5'(LAST_BEFORE);
-    end
 
   always_ff @(posedge clk) begin
     at_sync      <= word_next_is(deskew_pass, deskew_position, word_position, WORD_SYNC);
@@ -356,11 +393,13 @@ module link_receiver
     at_status    <= word_next_is(deskew_pass, deskew_position, word_position, WORD_STATUS);
     at_crc       <= word_next_is(deskew_pass, deskew_position, word_position, WORD_CRC);
     // The probe hold is used only while trained, when no pair hunts or locks.
-    at_approach  <= approaches_next[active];
-    at_hold      <= holds_next[active];
-    at_hold_last <= hold_lasts_next[active];
-    at_frame_end <= ends_next[active] && !hunt && !lock;
+    at_approach  <= word_position == APPROACH_WORDS[skew_active];
+    at_hold      <= word_position == HOLD_WORDS[skew_active];
+    at_hold_last <= word_position == LAST_WORDS[skew_active];
+    at_frame_end <= active_position == 5'(FRAME_WORDS - 2) && !hunt && !lock;
   end
+
+  assign probe_timer = timer[PROBE_WIDTH-1:0];
 
   // timer flags
   // The done flag is high exactly while the count is zero, because every
@@ -389,7 +428,6 @@ module link_receiver
   logic [15:0] crc;
   logic [1:0]  upstream_status;
   logic        frame_good;
-  logic [11:0] tag_expected;
   logic        tag_follows;
   logic        previous_good;
   logic        verdict;
@@ -399,21 +437,19 @@ module link_receiver
 
   always_ff @(posedge clk) begin
     if (at_sync) sync_ok <= word == SYNC_WORD;
+    // The tag is compared with the last frame's as it comes in. That frame
+    // must have been good for the result to count, so the last good tag
+    // need not be kept.
     if (at_header) begin
-      header_ok <= word[3:1] == 3'(LINK) && !word[0];
-      tag       <= word[15:4];
+      header_ok   <= word[3:1] == 3'(LINK) && !word[0];
+      tag         <= word[15:4];
+      tag_follows <= word[15:4] == tag + 12'd1;
     end
     if (at_status) upstream_status <= word[15:14];
     if (at_crc) frame_good <= sync_ok && header_ok && crc == word;
-    if (at_header) crc <= crc_word(16'hFFFF, word);
-    else if (!at_sync && !at_crc) crc <= crc_word(crc, word);
+    if (!at_sync && !at_crc) crc <= crc_word(at_header ? 16'hFFFF : crc, word);
 
     if (verdict) previous_good <= frame_good;
-    if (verdict && frame_good) tag_expected <= tag + 12'd1;
-
-    // Both tags are steady for a frame before the verdict, so the
-    // comparison is registered.
-    tag_follows <= tag == tag_expected;
   end
 
   // Every use of a verdict is gated by the confirming or trained state,
@@ -480,6 +516,12 @@ module link_receiver
     end
   end
 
+  // A test starts with the timer at TEST_CYCLES and the pair's position at
+  // 0, so the timer tells the frames of the test apart: the first frame ends
+  // at FIRST_FRAME_TIMER and the last hunting frame at SELECT_TIMER.
+  localparam int FIRST_FRAME_TIMER = TEST_CYCLES - FRAME_WORDS + 1;
+  localparam int SELECT_TIMER      = TEST_CYCLES - HUNT_FRAMES * FRAME_WORDS + 1;
+
   // One entry per position of the frame, read in one cycle and rewritten in
   // the next. Every entry comes round again only 24 cycles later. The table
   // is scratch state: an upset can only spoil this training attempt, which
@@ -502,11 +544,11 @@ module link_receiver
   logic            entry_last;
 
   always_ff @(posedge clk) begin
-    entry           <= candidates[position_active];
-    entry_address   <= position_active;
-    entry_first     <= frames_seen == '0;
-    entry_hunting   <= test_state == TEST_HUNT;
-    entry_selecting <= test_state == TEST_SELECT;
+    entry           <= candidates[active_position];
+    entry_address   <= active_position;
+    entry_first     <= timer >= TIMER_WIDTH'(FIRST_FRAME_TIMER);
+    entry_hunting   <= test_state[TEST_HUNT];
+    entry_selecting <= test_state[TEST_SELECT];
     entry_match     <= match;
     entry_parity    <= parity;
     entry_last      <= at_frame_end;
@@ -537,7 +579,7 @@ module link_receiver
 
   always_comb begin
     select_hits = entry.alive & entry.changed & entry_match;
-    hunt_hit    = test_state == TEST_SELECT && entry_selecting && select_hits != 4'd0;
+    hunt_hit    = test_state[TEST_SELECT] && entry_selecting && select_hits != 4'd0;
     hunt_offset = select_hits[0] ? 2'd0 : select_hits[1] ? 2'd1 : select_hits[2] ? 2'd2 : 2'd3;
   end
 
@@ -546,58 +588,53 @@ module link_receiver
     lock_offset <= hunt_offset;
   end
 
-  assign lock = lock_hit && test_state == TEST_PASS;
+  assign lock = lock_hit && test_state[TEST_PASS];
 
   // test result, registered
   logic passed;
   logic failed;
 
   always_ff @(posedge clk) begin
-    passed <= test_state == TEST_PASS;
-    failed <= test_state == TEST_FAIL;
+    passed <= test_state[TEST_PASS];
+    failed <= test_state[TEST_FAIL];
   end
 
   // eye record
-  // The lengths change only at records, which are at least a settle time
-  // apart, so the comparisons are registered. A run counts two for every
-  // passing tap tested and spans one tap less, from its first to its last
-  // passing tap. A passing record at the last tap tested closes its run
-  // with one more.
+  // The record counts passing taps tested. A run of n of them spans
+  // 2n - 1 taps, from its first to its last passing tap, and a passing
+  // record at the last tap tested closes its run with one tap more, so every
+  // eye is 2h - 1 taps wide for some h (0 for none). A record that closes a
+  // new best run writes h into the pair's margin register and the run's
+  // centre, h - 1 taps in from its last passing tap, into the pair's centre
+  // register. Both come from the voted tap and run count, and the pair keeps
+  // them once the sweep is over. The counts change only at records, which are
+  // at least a settle time apart, so the comparisons are registered.
+  localparam int MIN_EYE_TAPS = (MIN_EYE + 2) / 2;
+
   logic run_at_least;
   logic run_beyond;
   logic at_last_tap;
   logic run_open;
   logic eye_found;
 
+  assign best_taps = margin_copy;
+
   always_ff @(posedge clk) begin
-    run_at_least <= run_length >= best_width;
-    run_beyond   <= run_length > best_width + 8'd1;
+    run_at_least <= run_taps >= best_taps;
+    run_beyond   <= run_taps > best_taps;
     at_last_tap  <= tap == 7'(LAST_SWEEP_TAP);
-    run_open     <= run_length != 8'd0;
-    eye_found    <= best_width >= 8'(MIN_EYE);
-  end
-
-  // centre and margin of the best run
-  // The margin takes two stages. The record changes only at records, and
-  // the choice is taken six cycles into CHOOSE.
-  logic [6:0] half_width;
-  logic [7:0] margin_left;
-
-  assign half_width = best_width[7:1];
-
-  always_ff @(posedge clk) begin
-    margin_left   <= {1'b0, half_width} - 8'(GUARD) - {7'd0, !best_width[0]};
-    chosen_centre <= best_end - half_width;
-    chosen_margin <= margin_left[7] || margin_left == 8'd0 ? 6'd1 : margin_left[5:0];
+    run_open     <= run_taps != 7'd0;
+    eye_found    <= best_taps >= 7'(MIN_EYE_TAPS);
   end
 
   // probe points of the active pair on the side due
-  // The inner point lies one tap inside the probe point, and the probe point
-  // must lie within the taps 0 to 127. The waiting point lies APPROACH_STEPS
-  // taps further in, but never beyond the centre. Rebuilt every cycle from
-  // the voted centre and margin, so an upset here lasts at most three cycles.
-  logic [6:0] probe_centre;
-  logic [5:0] probe_margin;
+  // The probe margin is h - 1 - GUARD taps, at least 1, and the inner point
+  // lies one tap inside the probe point, so inner_margin is h - 2 - GUARD,
+  // at least 0. The probe point must lie within the taps 0 to 127. The
+  // waiting point lies APPROACH_STEPS taps further in, but never beyond the
+  // centre. Rebuilt every cycle from the voted centre and h, so an upset here
+  // lasts at most three cycles.
+  logic [5:0] inner_margin;
   logic [5:0] wait_margin;
   logic [7:0] probe_sum;
   logic [6:0] wait_point;
@@ -606,12 +643,11 @@ module link_receiver
   logic [6:0] probe_tap;
 
   always_ff @(posedge clk) begin
-    probe_centre <= centre;
-    probe_margin <= margin_active;
-    wait_margin  <= margin_active > 6'(APPROACH_STEPS + 1) ? margin_active - 6'(APPROACH_STEPS + 1) : 6'd0;
-    probe_sum    <= {1'b0, probe_centre}
-                  + (probe_side ? {2'b0, probe_margin} - 8'd1 : 8'd1 - {2'b0, probe_margin});
-    wait_point   <= probe_side ? probe_centre + {1'b0, wait_margin} : probe_centre - {1'b0, wait_margin};
+    inner_margin <= margin_copy > 7'(GUARD + 2) ? 6'(margin_copy - 7'(GUARD + 2)) : 6'd0;
+    wait_margin  <= inner_margin > 6'(APPROACH_STEPS) ? inner_margin - 6'(APPROACH_STEPS) : 6'd0;
+    probe_sum    <= probe_side ? {1'b0, centre_copy} + {2'b0, inner_margin}
+                               : {1'b0, centre_copy} - {2'b0, inner_margin};
+    wait_point   <= probe_side ? centre_copy + {1'b0, wait_margin} : centre_copy - {1'b0, wait_margin};
     probe_valid  <= !probe_sum[7] && (probe_side ? probe_sum[6:0] != 7'(MAX_TAP) : probe_sum[6:0] != 7'd0);
   end
 
@@ -641,12 +677,14 @@ module link_receiver
                 || probe_state[PROBE_ARMED];
     toward_inner = probe_state[PROBE_APPROACH];
     goal         = toward_inner ? 2'd1 : toward_wait ? 2'd0 : 2'd2;
-    goal_needed  = {tap != centre, tap != probe_inner, tap != wait_point};
-    goal_down    = {centre < tap, probe_inner < tap, wait_point < tap};
+    goal_needed  = {tap != centre_copy, tap != probe_inner, tap != wait_point};
+    goal_down    = {centre_copy < tap, probe_inner < tap, wait_point < tap};
   end
 
+  // The pair changes in PROBE_NEXT, and the walking tap follows a cycle
+  // later, so the decision taken in between is dropped.
   always_ff @(posedge clk) begin
-    walk_needed <= goal_needed[goal];
+    walk_needed <= goal_needed[goal] && !probe_state[PROBE_LOAD];
     walk_down   <= goal_down[goal];
     settled     <= !goal_needed[goal] && !move;
   end
@@ -658,7 +696,9 @@ module link_receiver
   // A restart enters START with one cycle more than a reset does, which is
   // how the retrain counter tells them apart.
   assign restart   = state[START] && timer == TIMER_WIDTH'(START_CYCLES + 1);
-  assign last_pair = active == 2'(PAIRS - 1);
+  // The pair number is always several cycles old where last_pair is read.
+  always_ff @(posedge clk)
+    last_pair <= active == 2'(PAIRS - 1);
 
   // transitions
   logic start_done;
@@ -715,9 +755,10 @@ module link_receiver
   end
 
   // Timer loads come from different states, so they never coincide. Every
-  // load is at least two, so the registered done flag can be worked out from
-  // the current count, and it also stops the count at zero. The trained link
-  // doesn't use the timer.
+  // load before the trained state is at least two, so the registered done
+  // flag can be worked out from the current count, and it also stops the
+  // count at zero. The trained link counts verdicts for the probes in the
+  // low bits instead, from zero.
   logic load_settle;
   logic load_test;
   logic load_three;
@@ -737,7 +778,7 @@ module link_receiver
     load_confirm = deskew_pass;
     load_restart = goto_fail || align_fail || deskew_fail || confirm_fail || link_lost;
     timer_load   = load_settle || load_test || load_three || load_six || load_deskew || load_confirm
-                || load_restart;
+                || load_restart || confirm_pass;
     timer_next   = ({TIMER_WIDTH{load_settle}} & TIMER_WIDTH'(SETTLE_CYCLES))
                  | ({TIMER_WIDTH{load_test}} & TIMER_WIDTH'(TEST_CYCLES))
                  | ({TIMER_WIDTH{load_three}} & TIMER_WIDTH'(3))
@@ -746,12 +787,18 @@ module link_receiver
                  | ({TIMER_WIDTH{load_confirm}} & TIMER_WIDTH'(CONFIRM_CYCLES))
                  | ({TIMER_WIDTH{load_restart}} & TIMER_WIDTH'(START_CYCLES + 1))
                  | ({TIMER_WIDTH{!timer_load && !timer_done}} & (timer - TIMER_WIDTH'(1)));
+    if (state[TRAINED] && !link_lost) timer_next = TIMER_WIDTH'(probe_timer_next);
   end
 
-  // word alignment and the run of bad frames
+  // word alignment, positions and the run of bad frames
   always_comb begin
     word_position_next = deskew_pass ? deskew_position
+                       : lock && active == 2'd0 ? 5'(WORD_FIRST)
                        : word_position == 5'(FRAME_WORDS - 1) ? 5'd0 : word_position + 5'd1;
+
+    active_position_next = hunt ? 5'd0
+                         : lock ? 5'(WORD_FIRST + 1)
+                         : active_position == 5'(FRAME_WORDS - 1) ? 5'd0 : active_position + 5'd1;
 
     confirmed_next = confirmed;
     if (deskew_pass) confirmed_next = 1'b0;
@@ -768,19 +815,14 @@ module link_receiver
 
   always_comb begin
     test_state_next = test_state;
-    unique case (test_state)
-      TEST_HUNT:
-        if (at_frame_end && frames_seen == FRAMES_WIDTH'(HUNT_FRAMES - 1)) test_state_next = TEST_SELECT;
-      TEST_SELECT:
-        if (hunt_hit) test_state_next = TEST_PASS;
-        else if (entry_selecting && entry_last) test_state_next = TEST_FAIL;
-      default: ;
-    endcase
-    if (load || state[RECORD] || state[NEXT]) test_state_next = TEST_IDLE;
-    if (hunt) test_state_next = TEST_HUNT;
-
-    frames_write = hunt || (test_state == TEST_HUNT && at_frame_end);
-    frames_next  = hunt ? '0 : frames_seen + FRAMES_WIDTH'(1);
+    if (test_state[TEST_HUNT] && at_frame_end && timer == TIMER_WIDTH'(SELECT_TIMER))
+      test_state_next = TEST_STATES'(1) << TEST_SELECT;
+    if (hunt_hit)
+      test_state_next = TEST_STATES'(1) << TEST_PASS;
+    else if (test_state[TEST_SELECT] && entry_selecting && entry_last)
+      test_state_next = TEST_STATES'(1) << TEST_FAIL;
+    if (load || state[RECORD] || state[NEXT]) test_state_next = TEST_STATES'(1) << TEST_IDLE;
+    if (hunt) test_state_next = TEST_STATES'(1) << TEST_HUNT;
   end
 
   // eye record of the active pair
@@ -788,18 +830,23 @@ module link_receiver
   // and NEXT clear the record for the next pair's sweep.
   logic clear_record;
   logic close_pass;
-  logic close_fail;
+
+  // Whether the record closes a best run is known in the last cycle of
+  // TEST, from the test state that sets passed, and is registered.
+  logic close_ahead;
+
+  always_ff @(posedge clk)
+    close_ahead <= test_state[TEST_PASS] ? at_last_tap && run_at_least : run_open && run_beyond;
 
   always_comb begin
-    clear_record    = load || state[NEXT];
-    close_pass      = state[RECORD] && passed && at_last_tap && run_at_least;
-    close_fail      = state[RECORD] && !passed && run_open && run_beyond;
-    run_write       = clear_record || state[RECORD];
-    run_length_next = state[RECORD] && passed ? run_length + 8'd2 : 8'd0;
-    best_write      = clear_record || close_pass || close_fail;
-    best_width_next = clear_record ? 8'd0 : close_pass ? run_length + 8'd1 : run_length - 8'd1;
-    best_end_next   = close_pass ? tap : tap - 7'd2;
+    clear_record   = load || state[NEXT];
+    close_pass     = state[RECORD] && passed && close_ahead;
+    record_close   = state[RECORD] && close_ahead;
+    run_write      = clear_record || state[RECORD];
+    run_taps_next  = state[RECORD] && passed ? run_taps + 7'd1 : 7'd0;
+    best_taps_next = close_pass ? run_taps + 7'd1 : run_taps;
   end
+
 
   // probes
   // One pair at a time walks to its waiting point and is armed in word 2 of
@@ -810,6 +857,7 @@ module link_receiver
   // out, waits or approaches ends the probe as a failed one. A probe that
   // has not ended within eight frames sends the pair back to its centre.
   logic probe_fail;
+  logic probe_failed;
   logic probe_advance;
   logic probe_timeout;
   logic step_walk;
@@ -822,10 +870,12 @@ module link_receiver
 
   // The first verdict after the arm is for the frame before the probed one.
   // If that frame is bad, the probe fails at once and the pair heads back
-  // while the probed frame is still arriving. The return waits two cycles,
-  // for the centre to follow and for the settled flag of the new target.
-  // Settled is registered, so a walk also gets one cycle in START with the
-  // new target before it is believed.
+  // while the probed frame is still arriving. The return waits two cycles
+  // for the settled flag of the new target. After a failed probe the pair
+  // returns to its centre, the centre moves one tap in SHIFT and the pair
+  // returns once more, three cycles later because the walker sees the centre
+  // through a register. Settled is registered, so a walk also gets one cycle
+  // in START with the new target before it is believed.
   logic decide_out;
   logic decide_hold;
   logic to_wait;
@@ -834,6 +884,7 @@ module link_receiver
   logic to_eval;
   logic skip;
   logic return_done;
+  logic shift_due;
   logic timeout_out;
   logic timeout_return;
 
@@ -851,7 +902,9 @@ module link_receiver
     to_hold        = probe_state[PROBE_APPROACH] && at_hold && !decide_hold;
     to_eval        = probe_state[PROBE_HOLD] && at_hold_last && !decide_hold;
     return_done    = probe_state[PROBE_RETURN] && settled;
-    timeout_return = probe_state[PROBE_RETURN] && !settled && verdict && probe_late;
+    shift_due      = probe_state[PROBE_RETURN_FAILED] && settled;
+    timeout_return = (probe_state[PROBE_RETURN] || probe_state[PROBE_RETURN_FAILED]) && !settled && verdict
+                  && probe_late;
 
     probe_decide   = decide_out || decide_hold;
     probe_done     = skip || return_done;
@@ -860,7 +913,7 @@ module link_receiver
 
     probe_state_next                 = '0;
     probe_state_next[PROBE_IDLE]     = (probe_state[PROBE_IDLE] && !(verdict && probe_due))
-                                    || probe_state[PROBE_NEXT] || probe_timeout;
+                                    || probe_state[PROBE_LOAD] || probe_timeout;
     probe_state_next[PROBE_START]    = probe_start;
     probe_state_next[PROBE_OUT]      = probe_state[PROBE_START]
                                     || (probe_state[PROBE_OUT] && !decide_out && !to_wait && !timeout_out);
@@ -870,11 +923,16 @@ module link_receiver
     probe_state_next[PROBE_APPROACH] = to_approach || (probe_state[PROBE_APPROACH] && !decide_hold && !to_hold);
     probe_state_next[PROBE_HOLD]     = to_hold || (probe_state[PROBE_HOLD] && !decide_hold && !to_eval);
     probe_state_next[PROBE_EVAL]     = to_eval || (probe_state[PROBE_EVAL] && !decide_hold);
-    probe_state_next[PROBE_FOLLOW]   = probe_decide;
-    probe_state_next[PROBE_GUARD]    = probe_state[PROBE_FOLLOW];
+    probe_state_next[PROBE_FOLLOW]   = probe_decide || probe_state[PROBE_SHIFT];
+    probe_state_next[PROBE_GUARD]    = probe_state[PROBE_FOLLOW] && !probe_failed;
     probe_state_next[PROBE_RETURN]   = probe_state[PROBE_GUARD]
                                     || (probe_state[PROBE_RETURN] && !return_done && !timeout_return);
+    probe_state_next[PROBE_GUARD_FAILED]  = probe_state[PROBE_FOLLOW] && probe_failed;
+    probe_state_next[PROBE_RETURN_FAILED] = probe_state[PROBE_GUARD_FAILED]
+                                         || (probe_state[PROBE_RETURN_FAILED] && !shift_due && !timeout_return);
+    probe_state_next[PROBE_SHIFT]    = shift_due;
     probe_state_next[PROBE_NEXT]     = probe_done;
+    probe_state_next[PROBE_LOAD]     = probe_state[PROBE_NEXT];
 
     probe_timer_next = verdict ? probe_timer + PROBE_WIDTH'(1) : probe_timer;
     if (probe_start || probe_arm || probe_decide || probe_done || probe_timeout) probe_timer_next = '0;
@@ -906,40 +964,33 @@ module link_receiver
   end
 
   // centre of the active pair
-  // The centre is parked in the pair when training or probing moves on to
-  // the next pair, which brings its own. A failed probe moves the centre one
-  // tap away from the probed side, as far as the tap range allows, in the
-  // first cycle of the return.
-  logic       probe_failed;
-  logic       follow;
-  logic       centre_write;
-  logic [6:0] centre_next;
-
-  // The next pair's centre and the followed centre are worked out a cycle
-  // ahead into a triplicated register. The first is read only when the
-  // probes move on and the second only in the cycle after a decision, and
-  // neither the pair, the side nor a centre changes in the cycle before.
-  logic [6:0] centre_followed;
-  logic       centre_room;
+  // The pair keeps its own centre. A record that closes a best run writes
+  // the run's centre, and after a failed probe, with the pair back at its
+  // centre, SHIFT moves it one tap away from the probed side within the tap
+  // range. Both values are worked out a cycle ahead into a triplicated
+  // register to keep the carry chains off the centre writes. The tap and the
+  // run count don't change between TEST and RECORD, nor between
+  // RETURN_FAILED with the pair settled and SHIFT. The walking tap takes the
+  // next pair's centre in PROBE_LOAD from a triplicated register of its own,
+  // which keeps the pair multiplexer off the tap.
+  logic follow;
 
   always_ff @(posedge clk)
     probe_failed <= probe_fail;
 
-  tmr_reg #(.WIDTH(15)) follow_reg (
-    .clk, .reset, .write_enable(1'b1),
-    .write_data({centres[active + 2'd1], probe_side ? centre - 7'd1 : centre + 7'd1,
-                 probe_side ? centre != 7'd0 : centre != 7'(MAX_TAP)}),
-    .value({centre_following, centre_followed, centre_room}), .mismatch(upset[27])
-  );
-
   always_comb begin
-    park         = state[NEXT] || probe_advance;
-    follow       = probe_failed && probe_state[PROBE_FOLLOW] && centre_room;
-    centre_write = load || state[NEXT] || choose_done || probe_advance || follow;
-    centre_next  = load || state[NEXT] ? 7'd0
-                 : choose_done ? chosen_centre
-                 : probe_advance ? centre_following
-                 : centre_followed;
+    if (!state[TRAINED])
+      centre_ahead_next = tap + ~run_taps + {6'd0, test_state[TEST_PASS]};
+    else if (probe_side)
+      centre_ahead_next = tap != 7'd0 ? tap - 7'd1 : tap;
+    else
+      centre_ahead_next = tap != 7'(MAX_TAP) ? tap + 7'd1 : tap;
+
+    follow       = probe_state[PROBE_SHIFT];
+    centre_write = record_close || follow;
+    centre_next  = load ? 7'd0 : centre_ahead;
+    margin_write = record_close;
+    margin_next  = load ? 7'd0 : best_taps_next;
   end
 
   // walker
@@ -950,25 +1001,29 @@ module link_receiver
   // falling edge of MOVE, where DELAYF steps. The walker stands still while
   // the probe step is out and heads for the centre when the hold ends.
   // The walking tap belongs to the active pair, so it takes the next pair's
-  // centre when the probes move on. The pair has settled by then, so no step
-  // is under way.
+  // centre in the cycle after the probes move on. The pair has settled by
+  // then, so no step is under way.
   logic walking;
   logic step_sweep;
 
+  // registered from the next link state
+  always_ff @(posedge clk)
+    walking <= !(state_next[START] || state_next[SETTLE] || state_next[TEST] || state_next[RECORD]
+                 || state_next[STEP] || state_next[CHOOSE] || state_next[NEXT]);
+
   always_comb begin
-    walking         = !(state[START] || state[SETTLE] || state[TEST] || state[RECORD] || state[STEP]
-                        || state[CHOOSE] || state[NEXT]);
     step_sweep      = state[STEP] || (state[SETTLE] && tap[0] && !move);
     step_walk       = walking && !move && walk_needed && !probe_state[PROBE_HOLD];
-    step_hold       = probe_state[PROBE_APPROACH] && at_hold && state[TRAINED];
-    tap_write       = load || state[NEXT] || step_sweep || step_walk || step_hold || probe_advance;
+    step_hold       = probe_state[PROBE_APPROACH] && at_hold;
+    tap_load        = probe_state[PROBE_LOAD];
+    tap_write       = load || state[NEXT] || step_sweep || step_walk || step_hold || tap_load;
     tap_next        = load || state[NEXT] ? 7'd0
-                    : probe_advance ? centre_following
+                    : tap_load ? next_centre
                     : step_hold ? probe_tap
-                    : walk_down && !step_sweep ? tap - 7'd1 : tap + 7'd1;
+                    : walk_down && walking ? tap - 7'd1 : tap + 7'd1;
     move_next       = !load && (step_sweep || step_walk || step_hold);
     direction_write = load || step_sweep || step_walk || step_hold;
-    direction_next  = !load && !step_sweep && (step_hold ? !probe_side : walk_down);
+    direction_next  = !load && walking && (step_hold ? !probe_side : walk_down);
   end
 
   // frame counter
@@ -1012,8 +1067,6 @@ module link_receiver
   end
 
   // triplicated registers
-  logic [2:0] test_state_bits;
-
   tmr_reg #(.WIDTH(LINK_STATES), .INIT(LINK_STATES'(1) << START)) state_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(state_next), .value(state), .mismatch(upset[0])
   );
@@ -1027,52 +1080,49 @@ module link_receiver
     .clk, .reset, .write_enable(1'b1), .write_data(word_position_next), .value(word_position),
     .mismatch(upset[3])
   );
-  tmr_reg #(.WIDTH(8)) skew_reg (
-    .clk, .reset, .write_enable(deskew_pass), .write_data(skew_found), .value(skew), .mismatch(upset[4])
+  tmr_reg #(.WIDTH(5)) active_position_reg (
+    .clk, .reset, .write_enable(1'b1), .write_data(active_position_next), .value(active_position),
+    .mismatch(upset[4])
+  );
+  tmr_reg #(.WIDTH(12)) align_reg (
+    .clk, .reset, .write_enable(align_write), .write_data(align_next), .value(align), .mismatch(upset[5])
   );
   tmr_reg #(.WIDTH(1)) confirmed_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(confirmed_next), .value(confirmed), .mismatch(upset[5])
+    .clk, .reset, .write_enable(1'b1), .write_data(confirmed_next), .value(confirmed), .mismatch(upset[6])
   );
   tmr_reg #(.WIDTH(2)) bad_run_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(bad_run_next), .value(bad_run), .mismatch(upset[6])
+    .clk, .reset, .write_enable(1'b1), .write_data(bad_run_next), .value(bad_run), .mismatch(upset[7])
   );
   tmr_reg #(.WIDTH(5)) frame_cycle_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(frame_cycle_next), .value(frame_cycle),
-    .mismatch(upset[7])
+    .mismatch(upset[8])
   );
   tmr_reg #(.WIDTH(2)) frame_local_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(frame_local_next), .value(frame_local),
-    .mismatch(upset[8])
+    .mismatch(upset[9])
   );
   tmr_reg #(.WIDTH(1)) timing_valid_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(timing_valid_next), .value(timing_valid),
-    .mismatch(upset[9])
+    .mismatch(upset[10])
   );
   tmr_reg #(.WIDTH(2)) slot_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(slot_next), .value(slot), .mismatch(upset[10])
+    .clk, .reset, .write_enable(1'b1), .write_data(slot_next), .value(slot), .mismatch(upset[11])
   );
   tmr_reg #(.WIDTH(1)) frame_active_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(frame_active_next), .value(frame_active),
-    .mismatch(upset[11])
+    .mismatch(upset[12])
   );
   tmr_reg #(.WIDTH(PROBE_STATES), .INIT(PROBE_STATES'(1) << PROBE_IDLE)) probe_state_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(probe_state_next), .value(probe_state),
-    .mismatch(upset[12])
-  );
-
-  tmr_reg #(.WIDTH(PROBE_WIDTH)) probe_timer_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(probe_timer_next), .value(probe_timer),
     .mismatch(upset[13])
   );
+
   tmr_reg #(.WIDTH(1)) probe_side_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(probe_side_next), .value(probe_side),
     .mismatch(upset[14])
   );
   tmr_reg #(.WIDTH(7)) tap_reg (
     .clk, .reset, .write_enable(tap_write), .write_data(tap_next), .value(tap), .mismatch(upset[15])
-  );
-  tmr_reg #(.WIDTH(7)) centre_reg (
-    .clk, .reset, .write_enable(centre_write), .write_data(centre_next), .value(centre), .mismatch(upset[26])
   );
   tmr_reg #(.WIDTH(1)) move_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(move_next), .value(move), .mismatch(upset[16])
@@ -1084,26 +1134,21 @@ module link_receiver
   tmr_reg #(.WIDTH(1), .INIT(1'b0)) load_n_reg (
     .clk, .reset, .write_enable(1'b1), .write_data(!load), .value(load_n), .mismatch(upset[18])
   );
-  tmr_reg #(.WIDTH(3), .INIT(3'(TEST_IDLE))) test_state_reg (
-    .clk, .reset, .write_enable(1'b1), .write_data(test_state_next), .value(test_state_bits),
+  tmr_reg #(.WIDTH(TEST_STATES), .INIT(TEST_STATES'(1) << TEST_IDLE)) test_state_reg (
+    .clk, .reset, .write_enable(1'b1), .write_data(test_state_next), .value(test_state),
     .mismatch(upset[19])
   );
-  assign test_state = test_state_t'(test_state_bits);
 
-  tmr_reg #(.WIDTH(FRAMES_WIDTH)) frames_reg (
-    .clk, .reset, .write_enable(frames_write), .write_data(frames_next), .value(frames_seen),
+  tmr_reg #(.WIDTH(7)) run_taps_reg (
+    .clk, .reset, .write_enable(run_write), .write_data(run_taps_next), .value(run_taps),
     .mismatch(upset[20])
   );
-  tmr_reg #(.WIDTH(8)) run_length_reg (
-    .clk, .reset, .write_enable(run_write), .write_data(run_length_next), .value(run_length),
-    .mismatch(upset[21])
+  tmr_reg #(.WIDTH(7)) next_centre_reg (
+    .clk, .reset, .write_enable(1'b1), .write_data(centres[active + 2'd1]), .value(next_centre),
+    .mismatch(upset[24])
   );
-  tmr_reg #(.WIDTH(7)) best_end_reg (
-    .clk, .reset, .write_enable(close_pass || close_fail), .write_data(best_end_next), .value(best_end),
-    .mismatch(upset[22])
-  );
-  tmr_reg #(.WIDTH(8)) best_width_reg (
-    .clk, .reset, .write_enable(best_write), .write_data(best_width_next), .value(best_width),
+  tmr_reg #(.WIDTH(7)) centre_ahead_reg (
+    .clk, .reset, .write_enable(1'b1), .write_data(centre_ahead_next), .value(centre_ahead),
     .mismatch(upset[23])
   );
 
@@ -1117,11 +1162,11 @@ module link_receiver
 
   tmr_reg #(.WIDTH(8)) retrain_count_reg (
     .clk, .reset, .write_enable(restart && retrain_count != 8'hFF),
-    .write_data(retrain_count + 8'd1), .value(retrain_count), .mismatch(upset[24])
+    .write_data(retrain_count + 8'd1), .value(retrain_count), .mismatch(upset[21])
   );
   tmr_reg #(.WIDTH(16)) bad_frames_reg (
     .clk, .reset, .write_enable(count_bad && bad_frames != 16'hFFFF),
-    .write_data(bad_frames + 16'd1), .value(bad_frames), .mismatch(upset[25])
+    .write_data(bad_frames + 16'd1), .value(bad_frames), .mismatch(upset[22])
   );
 
   // ring write port

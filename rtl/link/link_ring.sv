@@ -1,9 +1,9 @@
 // Dual-clock frame ring of one link: four slots of 20 segments in two EBRs
 // (even and odd segments), so the proc side reads two SECDED segments per
-// cycle. Each slot's tag, good flag and upstream status are triplicated in the
-// link domain. A slot reads as good only when its tag is the frame asked for,
-// its frame passed its checks, and every slot has been written since the link
-// was last reset or lost its training.
+// cycle. Each slot's tag and good flag are triplicated in the link domain. A
+// slot reads as good only when its tag is the frame asked for, its frame
+// passed its checks, and every slot has been written since the link was
+// last reset or lost its training.
 module link_ring
   import link_pkg::*;
 (
@@ -45,50 +45,43 @@ module link_ring
   localparam int CODE_WIDTH = secded_pkg::code_width(16);
   localparam int DEPTH      = RING_SLOTS * 16;
 
+  // The slot number is the low two bits of every frame asked for, so the
+  // record keeps only the upper ten bits of the tag and folds the lower two
+  // into the good flag.
   typedef struct packed {
-    logic [1:0]  status;
     logic        good;
-    logic [11:0] tag;
+    logic [11:2] tag;
   } slot_meta_t;
 
-  // write pipeline
+  // segment memories
+  // The codeword and address go straight into the block RAM, whose own input
+  // registers take them at the end of the segment's cycle.
   logic [CODE_WIDTH-1:0] code;
-  logic [CODE_WIDTH-1:0] write_code;
+  logic [5:0]            write_address;
   logic                  write_even;
   logic                  write_odd;
-  logic [5:0]            write_address;
 
   secded_encode #(.DATA_WIDTH(16)) encoder (.data(ring_data), .codeword(code));
 
-  always_ff @(posedge write_clock or posedge write_reset_voted)
-    if (write_reset_voted) begin
-      write_even <= 1'b0;
-      write_odd  <= 1'b0;
-    end else begin
-      write_even <= ring_write && !ring_index[0];
-      write_odd  <= ring_write && ring_index[0];
-    end
+  assign write_address = {ring_slot, ring_index[4:1]};
+  assign write_even    = ring_write && !ring_index[0];
+  assign write_odd     = ring_write && ring_index[0];
 
-  always_ff @(posedge write_clock) begin
-    write_code    <= code;
-    write_address <= {ring_slot, ring_index[4:1]};
-  end
-
-  // segment memories
   (* ram_style = "block" *) logic [CODE_WIDTH-1:0] memory_even [DEPTH];
   (* ram_style = "block" *) logic [CODE_WIDTH-1:0] memory_odd  [DEPTH];
 
   always_ff @(posedge write_clock) begin
-    if (write_even) memory_even[write_address] <= write_code;
-    if (write_odd)  memory_odd[write_address]  <= write_code;
+    if (write_even) memory_even[write_address] <= code;
+    if (write_odd)  memory_odd[write_address]  <= code;
   end
 
   // slot records
   // The good flag drops at the frame's first segment and is set again, with
   // the tag, once the CRC word has been checked.
-  slot_meta_t [RING_SLOTS-1:0] meta;
-  logic       [RING_SLOTS-1:0] fresh;
-  logic       [RING_SLOTS-1:0] fresh_next;
+  slot_meta_t [RING_SLOTS-1:0]      meta;
+  logic       [RING_SLOTS-1:0][1:0] status;
+  logic       [RING_SLOTS-1:0]      fresh;
+  logic       [RING_SLOTS-1:0]      fresh_next;
 
   for (genvar s = 0; s < RING_SLOTS; s++) begin : g_slot
     logic       opening;
@@ -100,8 +93,15 @@ module link_ring
       closing   = ring_close && ring_slot == 2'(s);
       meta_next = meta[s];
       if (opening) meta_next.good = 1'b0;
-      if (closing) meta_next = '{status: ring_status, good: ring_good, tag: ring_tag};
+      if (closing) meta_next = '{good: ring_good && ring_tag[1:0] == 2'(s), tag: ring_tag[11:2]};
     end
+
+    // The status bits are frame data that no decision uses, like the
+    // segments beside them, so they are not triplicated. An upset changes the
+    // status of this slot's frame only.
+    always_ff @(posedge write_clock or posedge write_reset_voted)
+      if (write_reset_voted) status[s] <= '0;
+      else if (closing)      status[s] <= ring_status;
 
     tmr_reg #(.WIDTH($bits(slot_meta_t))) meta_reg (
       .clk(write_clock), .reset(write_reset), .write_enable(opening || closing),
@@ -123,17 +123,19 @@ module link_ring
   assign live = &fresh;
 
   // read pipeline
-  // The slot records are read straight from the link domain. The frame
-  // timing keeps a slot's record still for at least three frames around its
-  // reads, and the assertion below checks that no read meets a write.
+  // The slot records are read straight from the link domain, and the tag is
+  // compared on the way into the capture register. The frame timing keeps a
+  // slot's record still for at least three frames around its reads, and the
+  // assertion below checks that no read meets a write.
   logic                  live_sync;
   logic [5:0]            read_address;
   logic [CODE_WIDTH-1:0] code_even;
   logic [CODE_WIDTH-1:0] code_odd;
+  slot_meta_t            meta_read;
   logic                  valid_captured;
   logic                  valid_decoded;
-  logic [11:0]           frame_captured;
-  slot_meta_t            meta_captured;
+  logic                  slot_good_captured;
+  logic [1:0]            status_captured;
   logic                  live_captured;
   logic [CODE_WIDTH-1:0] code_even_held;
   logic [CODE_WIDTH-1:0] code_odd_held;
@@ -144,6 +146,8 @@ module link_ring
 
   assign read_address = {read_frame[1:0], read_pair};
 
+  assign meta_read    = meta[read_frame[1:0]];
+
   always_ff @(posedge read_clock) begin
     code_even <= memory_even[read_address];
     code_odd  <= memory_odd[read_address];
@@ -153,53 +157,80 @@ module link_ring
     if (read_reset) begin
       valid_captured <= 1'b0;
       valid_decoded  <= 1'b0;
+      read_valid     <= 1'b0;
     end else begin
       valid_captured <= read_enable;
       valid_decoded  <= valid_captured;
+      read_valid     <= valid_decoded;
     end
 
   always_ff @(posedge read_clock) begin
-    frame_captured <= read_frame;
-    meta_captured  <= meta[read_frame[1:0]];
-    live_captured  <= live_sync;
-    code_even_held <= code_even;
-    code_odd_held  <= code_odd;
-    slot_good_held <= live_captured && meta_captured.good && meta_captured.tag == frame_captured;
-    status_held    <= meta_captured.status;
+    slot_good_captured <= meta_read.good && meta_read.tag == read_frame[11:2];
+    status_captured    <= status[read_frame[1:0]];
+    live_captured      <= live_sync;
+    code_even_held     <= code_even;
+    code_odd_held      <= code_odd;
+    slot_good_held     <= live_captured && slot_good_captured;
+    status_held        <= status_captured;
   end
 
   // correction
-  logic [1:0][15:0] data;
-  logic [1:0]       corrected;
-  logic [1:0]       uncorrectable;
+  // The flags are worked out here from the same syndrome as the decoder's,
+  // which synthesis shares, through a table rather than the decoder's range
+  // compare. The compare maps to a carry chain behind the syndrome tree and
+  // was the slowest path of the proc side.
+  localparam int CHECK_WIDTH = secded_pkg::check_width(16);
+
+  function automatic logic [15:0] cover_mask(int check);
+    logic [15:0] mask = '0;
+    for (int i = 0; i < 16; i++) mask[i] = ((secded_pkg::data_position(i) >> check) & 1) != 0;
+    return mask;
+  endfunction
+
+  function automatic logic [2**CHECK_WIDTH-1:0] single_table();
+    logic [2**CHECK_WIDTH-1:0] table_out = '0;
+    for (int syndrome = 0; syndrome < CODE_WIDTH; syndrome++) table_out[syndrome] = 1'b1;
+    return table_out;
+  endfunction
+
+  localparam logic [2**CHECK_WIDTH-1:0] SINGLE = single_table();
+
+  logic [1:0][15:0]             data;
+  logic [1:0][CODE_WIDTH-1:0]   held;
+  logic [1:0][CHECK_WIDTH-1:0]  syndrome;
+  logic [1:0]                   odd;
+  logic [1:0]                   corrected;
+  logic [1:0]                   uncorrectable;
+
+  assign held = {code_odd_held, code_even_held};
+
+  always_comb
+    for (int word = 0; word < 2; word++) begin
+      for (int check = 0; check < CHECK_WIDTH; check++)
+        syndrome[word][check] = held[word][16 + check] ^ ^(held[word][15:0] & cover_mask(check));
+      odd[word]           = ^held[word];
+      corrected[word]     = odd[word] && SINGLE[syndrome[word]];
+      uncorrectable[word] = odd[word] ? !SINGLE[syndrome[word]] : syndrome[word] != '0;
+    end
 
   /* verilator lint_off PINCONNECTEMPTY */
   secded_decode #(.DATA_WIDTH(16)) decoder_even (
-    .codeword(code_even_held), .data(data[0]), .corrected(corrected[0]),
-    .uncorrectable(uncorrectable[0]), .corrected_codeword()
+    .codeword(code_even_held), .data(data[0]), .corrected(), .uncorrectable(), .corrected_codeword()
   );
   secded_decode #(.DATA_WIDTH(16)) decoder_odd (
-    .codeword(code_odd_held), .data(data[1]), .corrected(corrected[1]),
-    .uncorrectable(uncorrectable[1]), .corrected_codeword()
+    .codeword(code_odd_held), .data(data[1]), .corrected(), .uncorrectable(), .corrected_codeword()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  always_ff @(posedge read_clock or posedge read_reset)
-    if (read_reset) begin
-      read_valid         <= 1'b0;
-      read_segments      <= '0;
-      read_slot_good     <= 1'b0;
-      read_status        <= '0;
-      read_corrected     <= '0;
-      read_uncorrectable <= '0;
-    end else begin
-      read_valid         <= valid_decoded;
-      read_segments      <= valid_decoded ? data : '0;
-      read_slot_good     <= valid_decoded && slot_good_held;
-      read_status        <= valid_decoded ? status_held : 2'd0;
-      read_corrected     <= valid_decoded ? corrected : 2'd0;
-      read_uncorrectable <= valid_decoded ? uncorrectable : 2'd0;
-    end
+  // The outputs are forced to zero through the valid flag, which is reset,
+  // so they need no reset of their own.
+  always_ff @(posedge read_clock) begin
+    read_segments      <= valid_decoded ? data : '0;
+    read_slot_good     <= valid_decoded && slot_good_held;
+    read_status        <= valid_decoded ? status_held : 2'd0;
+    read_corrected     <= valid_decoded ? corrected : 2'd0;
+    read_uncorrectable <= valid_decoded ? uncorrectable : 2'd0;
+  end
 
 `ifndef SYNTHESIS
   // A slot is open from its first segment write until its record is closed.

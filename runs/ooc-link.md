@@ -5,7 +5,10 @@ synthesized and placed and routed alone on the LFE5U-85F, CABGA756, speed 8.
 The link clock was constrained to 160 MHz and the proc clock to 120 MHz, a
 third above their 120 MHz and 90 MHz. The 160 MHz target is not met in this
 first run: the best seed reaches 132.4 MHz. It is met on all four seeds from
-the section Closing 160 MHz with the copies kept on.
+the section Closing 160 MHz with the copies kept on. After the section Area
+cut: fewer triplicated bits, `ooc.sh` meets it on seeds 1 to 3, and with the
+copies kept it is met on seeds 1 to 3 again after the fix in Copies kept of
+that section.
 
 ## Commands
 
@@ -516,3 +519,287 @@ bench.
 - No injection run, netlist simulation or four-state run.
 - The chosen centre and margin are still written from untriplicated
   registers at the end of a pair's sweep.
+
+## Area cut: fewer triplicated bits
+
+The six link units took 12,374 LUT4 equivalents and 8,396 flip-flops in the
+whole-design netlist, against the requirements' estimate of 5,400 LUTs, and
+the whole design does not place. This run made each unit smaller without
+changing its ports: the ring contents, the frame timing, training, the probes
+and the status and mismatch outputs behave as before, except for the few
+cycles of probe timing noted below.
+
+### Method
+
+One `link_unit` was synthesized in the whole-design style, the way
+`flow/synth.sh` does it: flat `read_slang`, the keep attributes on the copies
+and synchronizer chains, `synth_ecp5 -nowidelut` split around the same
+`dfflegalize -mince 8 -minsrst 8` step. It was instantiated in a small wrapper
+that leaves `read_status` open, as `trigger_top` does (the wrapper is not kept
+in the repository). LUT4 equivalents are LUT4 plus two per CCU2C and four per
+16x4 LUT RAM, as in the resource budget. The same netlist was placed with
+nextpnr to see the timing with the copies kept.
+
+```
+yosys -p "read_slang $SOURCES wrapper.sv --top link_unit_top -DSYNTHESIS; hierarchy -check -top link_unit_top;
+          chformal -remove; <keep attributes of flow/synth.sh>;
+          synth_ecp5 -nowidelut -top link_unit_top -run :map_ffs;
+          dfflegalize <cell list of flow/synth.sh> -mince 8 -minsrst 8;
+          synth_ecp5 -nowidelut -top link_unit_top -run map_ffs:; stat; write_json link_unit_top.json"
+python3 scripts/check_tmr.py --shared-voter link_unit_top.json
+nextpnr-ecp5 --85k --package CABGA756 --out-of-context --json link_unit_top.json --freq 160 --speed 8 --seed 1
+flow/ooc/ooc.sh -t link_unit -f flow/ooc/link_unit.f -o build/h-link/ooc_final -c 160 -s "1 2 3" -x --speed -x 8
+make -C tb/top ci
+verilator --lint-only -Wall --top-module trigger_top flow/lint.vlt cells_bb_ecp5.v flow/io/lint_pads.v $RTL
+make -C tb/fourstate run
+```
+
+The bench and the whole-design lint were run on an export of the committed
+tree (before) and on the same export with the new `rtl/link` copied in
+(after), both under `build/h-link/`, with the bench's C++ build limited to two
+jobs. The four-state run was made on the second export only. To see where
+the area went, the cells were also charged to the registers they feed,
+splitting shared logic evenly.
+
+### Cause
+
+Replacing `tmr_reg` by a single flip-flop takes the unit from 1,929 LUT4 and
+1,422 flip-flops to 1,158 and 831, so the 296 triplicated bits cost 771 LUT4
+and 591 flip-flops. Each bit has three flip-flops, one shared voter and about
+1.3 LUT4 of mismatch tree. The mismatch trees alone feed 376 of the 2,239
+LUT4 equivalents. The rest of the cost was spread out: two copies of the CRC
+tree, the 27 bits of slot record and frame number captured on the proc side
+for each read, the ring's write pipeline, the skew round with its own
+subtractor, two one-hot state registers of 13 and 12 bits, and a 15-bit
+triplicated register of precomputed centres.
+
+The base also misses 160 MHz on the proc clock on seed 1:
+
+```
+| 1 | link_clk 179.0, proc_clk 157.4 | missed | 1540 | 816 |
+    ring.code_odd_held_TRELLIS_FF_Q_14 -> read_uncorrectable_TRELLIS_FF_Q.DI: 6.35 ns, 8 LUT levels, 1.58 ns logic, 4.37 ns routing
+```
+
+The decoder's range compare of the syndrome maps to a carry chain behind the
+syndrome tree.
+
+### Changes
+
+Each row gives the unit with that change and every change above it
+(whole-design style, as the top connects the unit).
+
+| Step | LUT4 | CCU2C | LUT4 eq. | FF |
+|---|---|---|---|---|
+| before | 1,921 | 143 | 2,239 | 1,416 |
+| ring: tag bits 11 to 2 kept, bits 1 and 0 folded into the good flag, tag compared on the way into the proc capture register, RAM written straight from the encoder, read outputs without reset; one CRC tree; each pair keeps its own centre (the link's centre and the 15-bit register of precomputed centres removed), the walking tap loaded in a state of its own; eye record as tap counts | 1,771 | 120 | 2,043 | 1,248 |
+| pair positions replaced by one position of the active pair and a 3-bit alignment field per pair, which holds the relative position and then the delay | 1,680 | 105 | 1,922 | 1,173 |
+| status bits as plain registers, probe points without the staging registers | 1,666 | 109 | 1,916 | 1,133 |
+| probe counter kept in the timer, frames of a tap test told apart by the timer | 1,639 | 113 | 1,897 | 1,112 |
+| tag checked against the last frame's as it comes in | 1,644 | 113 | 1,902 | 1,100 |
+| eye record kept in the centre and margin of the pair under training | 1,629 | 113 | 1,887 | 1,070 |
+| for timing: latest pair and delays in two stages, decoder flags through a table | 1,609 | 109 | 1,859 | 1,074 |
+| for timing: centre written when a best run closes, margin register holds h | 1,614 | 109 | 1,864 | 1,080 |
+| probe state kept as its number (4 bits instead of 12) | 1,590 | 109 | 1,840 | 1,053 |
+| link state kept as its number (4 bits instead of 13) | 1,593 | 109 | 1,843 | 1,026 |
+| for timing: centre moved after a failed probe once the pair is back (SHIFT), registered copies of the active pair's centre and margin, probe flags from the word position and the pair's delay (final) | 1,598 | 95 | 1,820 | 1,042 |
+
+The status bits of a slot are frame data that no decision uses and that the
+top leaves open, so they are no longer triplicated. With the keep attributes
+the old copies stayed in the whole-design netlist although nothing read them.
+
+The decoder flags are worked out in `link_ring` from the same syndrome as the
+decoder's (synthesis shares it) and a table of the single-error syndromes,
+which replaces the carry chain. It also saved 20 LUT4.
+
+### Results
+
+| Synthesis of one link unit | LUT4 | CCU2C | LUT4 eq. | FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| whole-design style, as the top connects it, before | 1,921 | 143 | 2,239 | 1,416 | 8 | 2 |
+| whole-design style, as the top connects it, after | 1,598 | 95 | 1,820 | 1,042 | 8 | 2 |
+| whole-design style, `link_unit` as top, before | 1,929 | 143 | 2,247 | 1,422 | 8 | 2 |
+| whole-design style, `link_unit` as top, after | 1,633 | 95 | 1,855 | 1,059 | 8 | 2 |
+
+That is 18.7 % fewer LUT4 equivalents and 26.4 % fewer flip-flops as the top
+connects the unit. Six units would save about 2,500 LUT4 equivalents and
+2,240 flip-flops, and the mismatch counters of the top take 54 fewer flags.
+`check_tmr.py --shared-voter` passes with 40 groups and 211 bits (49 and 296
+before) and fails, as it should, on the `ooc.sh` netlist, whose copies are
+merged.
+
+`ooc.sh` merges the copies, so its figures do not stand for the protected
+design, but it is the project's out-of-context check. It was run with seeds 1
+and 2 in `build/h-link/ooc_final` and seed 3 in `build/h-link/ooc_final3`, to
+stay within three cores next to the four-state run.
+
+| `ooc.sh`, 160 MHz | before | after |
+|---|---|---|
+| LUT4, CCU2C, TRELLIS_FF | 1,038, 143, 816 | 1,119, 95, 623 |
+| seed 1: link_clk, proc_clk (MHz) | 179.0, 157.4, missed | 164.9, 195.4, met |
+| seed 2 | 187.3, 174.1, met | 178.4, 172.7, met |
+| seed 3 | 182.1, 180.8, met | 176.9, 180.0, met |
+
+```
+| 1 | link_clk 164.9, proc_clk 195.4 | met | 1463 | 623 |
+    receiver.probe_side_reg.copy_a.write_data_TRELLIS_FF_DI_Q_CCU2C_S1_CIN_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S1_LUT4_A_Z_LUT4_C_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q -> taps_LUT4_Z_6_B_TRELLIS_FF_Q_1.DI: 6.06 ns, 11 LUT levels, 1.54 ns logic, 4.13 ns routing
+| 3 | link_clk 176.9, proc_clk 180.0 | met | 1463 | 623 |
+```
+
+The worst link path of seed 1 is the centre that a failed probe moves to, from
+the walking tap through its increment into a pair's centre. Before the probe
+moved the centre after the return, the same step came from the active pair's
+centre through the pair multiplexer, and seed 1 reached only 155.5 MHz.
+
+With the copies kept (the whole-design style netlist above, seed 1), the link
+clock reaches 141.6 MHz against 162.4 MHz before, and the proc clock 166.7
+MHz against 165.8 MHz:
+
+```
+Info: Max frequency for clock 'link_clk': 162.36 MHz (PASS at 160.00 MHz)    (before)
+ERROR: Max frequency for clock 'link_clk': 141.56 MHz (FAIL at 160.00 MHz)   (after)
+```
+
+The worst path runs from the numbered link state through its decode into the
+timer. A copy of the final tree with the link state one-hot again reaches
+156.4 MHz with the copies kept, at 18 LUT4 and 27 flip-flops more, and its
+worst path is the tap into the centre of a new best run.
+
+### Bench
+
+| `make -C tb/top` | before | after |
+|---|---|---|
+| `run` | 9,787 passed, 0 failed | 9,787 passed, 0 failed |
+| training after the link reset | 476.7 to 480.3 us | 476.5 to 480.3 us |
+| `run`, failed probes and bad frames, links 0 to 5 | 3/3, 4/4, 3/3, 0/0, 5/5, 1/1 | 5/5, 3/3, 4/4, 0/0, 5/5, 1/1 |
+| `hooks` | 11,107 passed, 179 failed | 11,105 passed, 181 failed |
+| `hooks`, model frames failed | 177 | 178 |
+| `bad-mask` | frame 30 reported alone | frame 30 reported alone |
+
+Every failed probe still costs exactly one frame in `run`, and no link
+retrains. The probes come a few cycles later than before (the walking tap is
+loaded one cycle after the probes move on, and a failed probe moves the centre
+after the return), so they fall on other frames and their number differs.
+
+`make -C tb/top ci` fails before and after, because `hooks` fails as recorded
+in Cost of a failed probe: the dropped link 4 is still masked at the end, and
+on link 3 a planted CRC error that falls on a probe is counted both as a bad
+frame and as a failed probe. After the change `hooks` also reports link 0 with
+13 bad frames for 12 failed probes.
+Frame 695 was lost to a failed probe and frame 696, the one after it, was lost
+as well. The base design failed a probe on the same frame and kept frame 696.
+The walk back after a failed probe is the same up to the centre, and it passes
+through frame 696 before it reaches the centre, so the cause is more likely
+the drift state left by the earlier, differently timed probes than the later
+centre move. No trace was made to show which.
+
+The whole-design lint is clean before and after. The four-state run passes
+after the change (34,133 samples, 0 unknown, every domain checked after
+reset). The ring's read outputs no longer have a reset of their own, and they
+are zero from the first proc clock edge in reset, because they are gated by
+the reset valid flag.
+
+### Copies kept
+
+With the copies kept, the area cut missed 160 MHz on the link clock on all
+three seeds (141.6, 152.8 and 148.0 MHz). Every worst path ended in a copy of
+a triplicated register after six or seven LUT levels, and most of them
+started at a vote that was then decoded:
+
+```
+ERROR: Max frequency for clock 'link_clk': 141.56 MHz (FAIL at 160.00 MHz)   (seed 1)
+worst path: receiver.state_reg.copy_a.state -> receiver.timer_reg.copy_a.state, 7.06 ns, 7 LUT levels
+```
+
+A vote and a 4-bit compare do not fit in one LUT4, so a state number adds a
+level behind every vote. With the link state one-hot again the link clock
+reached 156.4, 155.3 and 153.4 MHz, and the worst paths moved to the adders
+and the pair multiplexer in front of the centres and the walking tap. We then
+made these changes, each exact in its cycle:
+
+- The link state (13 bits), the probe state (16) and the tap test state (5)
+  are one-hot again.
+- The centre that a record or a failed probe writes is worked out one cycle
+  ahead into a new 7-bit triplicated register (centre ahead). The tap and run
+  count do not change between the two cycles (TEST before RECORD, and
+  RETURN_FAILED with the pair settled before SHIFT). The tap range is checked
+  there as well, so SHIFT writes the unchanged tap at 0 or 127.
+- The walking tap takes the next pair's centre from a second new 7-bit
+  triplicated register (next centre), rebuilt every cycle from the voted
+  centres.
+- The walking flag is registered from the next link state, the last-pair flag
+  from the voted pair number, and the record's decision to close a best run
+  in the last cycle of TEST. The step direction is gated by the walking flag
+  instead of the sweep step, and the probe hold and load lose their trained
+  term, because a link loss loads the tap first.
+
+The three new flags are plain registers rebuilt every cycle, as listed under
+Protection in the link document. `check_tmr.py --shared-voter` passes with 42
+groups and 248 bits. Out of context, with `--freq 160` on both clocks:
+
+| Seed | kept copies, before (MHz) | kept copies, after (MHz) | `ooc.sh`, before (MHz) | `ooc.sh`, after (MHz) |
+|---|---|---|---|---|
+| 1 | link 141.6, proc 166.7 | link 166.5, proc 189.2 | link 164.9, proc 195.4 | link 190.3, proc 180.6 |
+| 2 | link 152.8, proc 181.8 | link 166.3, proc 183.8 | link 178.4, proc 172.7 | link 166.1, proc 168.1 |
+| 3 | link 148.0, proc 197.2 | link 164.5, proc 188.0 | link 176.9, proc 180.0 | link 188.5, proc 180.5 |
+
+```
+yosys -p "<Method, with wrapper.sv>"; python3 scripts/check_tmr.py --shared-voter link_unit_top.json
+nextpnr-ecp5 --85k --package CABGA756 --out-of-context --json link_unit_top.json --freq 160 --speed 8 --seed S
+flow/ooc/ooc.sh -t link_unit -f flow/ooc/link_unit.f -o build/h-link2/ooc_final -c 160 -s "1 2 3" -x --speed -x 8
+```
+
+The kept-copies worst paths left are 6.01 to 6.08 ns, all six levels: the
+walking tap through its increment back into the tap, the timer through the
+restart test into the retrain counter, and the frame check through the probe
+decisions into the timer. The intermediate netlists show how thin the margin
+is:
+
+| Netlist, kept copies | LUT4 | FF | link_clk, seeds 1 to 3 (MHz) |
+|---|---|---|---|
+| link state one-hot, rest as in the area cut | 1,616 | 1,069 | 156.4, 155.3, 153.4 |
+| and centre ahead (also carrying the next centre) and registered flags, with the probe and test states numbered | 1,666 | 1,093 | 166.4, 154.1, 162.4 |
+| and probe state one-hot | 1,674 | 1,129 | 164.0, 159.9, 166.4 |
+| and step direction from the walking flag, test state one-hot | 1,701 | 1,135 | 158.1, 169.4, 167.1 |
+| and next centre in a register of its own (final) | 1,681 | 1,156 | 166.5, 166.3, 164.5 |
+| final with the probe state numbered | 1,683 | 1,120 | 156.4, 164.7, 166.9 |
+
+The fix takes back part of the area cut:
+
+| One link unit, whole-design style, as the top connects it | LUT4 | CCU2C | LUT4 eq. | FF | triplicated bits |
+|---|---|---|---|---|---|
+| before the area cut | 1,921 | 143 | 2,239 | 1,416 | 296 |
+| after the area cut | 1,598 | 95 | 1,820 | 1,042 | 211 |
+| after the fix | 1,681 | 95 | 1,903 | 1,156 | 248 |
+
+That is 15.0 % fewer LUT4 equivalents and 18.4 % fewer flip-flops than before
+the area cut, instead of 18.7 % and 26.4 %. Six units grow by about 500 LUT4
+equivalents and 680 flip-flops over the area cut.
+
+The bench was run on an export of the committed tree with the new `rtl/link`
+copied in, under `build/h-link2/`, with its C++ build on two jobs, and the
+whole-design lint on the same export. Both are as before:
+
+| `make -C tb/top run` | after the area cut | after the fix |
+|---|---|---|
+| checks | 9,787 passed, 0 failed | 9,787 passed, 0 failed |
+| training after the link reset | 476.5 to 480.3 us | 476.5 to 480.3 us |
+| failed probes and bad frames, links 0 to 5 | 5/5, 3/3, 4/4, 0/0, 5/5, 1/1 | 5/5, 3/3, 4/4, 0/0, 5/5, 1/1 |
+
+The taps at the end and the frames of every failed probe are the same too.
+`hooks`, `ci` and the four-state run were not run after the fix, and in the
+working tree only the link unit was linted (clean).
+
+### Not done or not checked
+
+- The aim of a third less was not reached on LUTs (18.7 %, 15.0 % after the
+  fix in Copies kept) or flip-flops (26.4 %, 18.4 % after the fix). The
+  largest parts left are the triplicated bits (211, 248 after the fix) with
+  their mismatch trees (about 270 LUT4 for 211), the two SECDED decoders
+  (about 110), the tap test (about 120) and the 44 bits of slot records.
+  Sharing one training controller between the three links of a side, which
+  changes the top, would take a large part of the rest.
+- With the copies kept the link clock meets 160 MHz on seeds 1 to 3 by 4.5
+  to 6.5 MHz, and every worst path is six levels, so a small change can tip a
+  seed. Seed 4 was not run.
+- The whole design was not synthesized again. No injection run, netlist
+  simulation or drift sweep was made.

@@ -51,10 +51,11 @@ configuration and by host writes. A domain reset never clears them.
 ========================  ==============================================
 Unit                      Triplicated state
 ========================  ==============================================
-Link receiver             the shared training and probe state, each
-                          pair's parked centre, margin and bit and word
-                          alignment, frame counter, bad-frame run count,
-                          fresh-frame count, ring write pointer
+Link receiver             the shared training and probe state, the
+                          active pair's word position, each pair's
+                          centre, margin, bit offset and 3-bit alignment
+                          field, frame counter, bad-frame run count,
+                          fresh-frame count, ring slot records
 Finder engines            the 35 control bits of the pass and scan
                           pipeline
 Proc sequencer            frame cycle, frame number, alignment, the

@@ -250,6 +250,22 @@ the shared-voter TMR check (682 groups, 3,423 bits). It was not placed,
 because it is larger than the run 9 netlist that the heap placer could not
 legalise.
 
+## Run 11: the run 10 netlist with the static and SA placers
+
+To see whether either placer would finish at 94 % given time, the run 10
+netlist was placed again without regions: the static placer on seed 2 and
+the simulated-annealing placer (`--placer sa`) on seed 1, side by side. The
+SA placer's random initial placement stopped gaining at 130,000 of 154,107
+cells and was still there 15 minutes later. The static placer finished
+global placement in 6 minutes and then sat in strict legalisation for 85
+minutes:
+
+    Info: overlap: COMB=9.9%, FF=6.5%, RAM=0.0%, MUL=0.0%
+    Info: Strict legalising 103604 cells...
+
+Both runs were stopped. The design itself had to become smaller, and the
+next runs are on the reworked units.
+
 ## Placement picture
 
 No whole-design or main-path run finished placement, so there is no picture

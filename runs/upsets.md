@@ -191,3 +191,19 @@ reports. The same commands were run again on the integrated tree:
 | `run` (CI: `ci`, self tests, `upsets-ci`, `upsets-ci-registers`, 5 upset self tests) | 400 + 400 | | | | | pass |
 
 In all three long runs 9,988 of 9,988 model decisions were right.
+
+## Rerun on the reworked finder engines, lanes and link units
+
+After the finder engines moved to occupancy bitmaps and the lanes to a
+shorter pipeline (commit d22208e), the three long runs were repeated with
+`make -C tb/proc upsets upsets-registers upsets-pairs`:
+
+| Run | Upsets | Register copies in upset_count | Table and RAM write-backs | upset_count wrong | Result |
+|---|---|---|---|---|---|
+| `upsets`, seed 1 | 20,000 | 62 | 19,937 (1 cleared by the reset) | 0 of 201,759 cycles | pass, 392,008 checks |
+| `upsets-registers` | 20,000 | 19,910 | none | 0 of 201,759 cycles | pass, 392,008 checks |
+| `upsets-pairs` | 20,000 | 19,914 | none | 0 of 201,759 cycles | pass, 392,008 checks |
+
+In all three runs 9,988 of 9,988 model decisions were right, 179,232 peaks
+and 179,164 tracks matched the model, and no decision was missing. The
+upsets stay in the proc domain, as before.

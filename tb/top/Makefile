@@ -321,7 +321,7 @@ NETLIST_JOBS ?= 3
 YOSYS_ECP5 ?= $(shell yosys-config --datdir)/ecp5
 NETLIST_SIM := $(NETLIST)/obj/Vtb_top
 NETLIST_MODELS := $(addprefix $(ROOT)/tb/models/,CLKDIVF.sv DELAYF.sv ECLKBRIDGECS.sv ECLKSYNCB.sv EHXPLLL.sv \
-                    IDDRX2F.sv ODDRX1F.sv)
+                    IDDRX1F.sv IDDRX2F.sv ODDRX1F.sv)
 NETLIST_VFLAGS = --binary --timing $(OPTIMIZE) -Wno-fatal -Wno-lint -Wno-style -j $(NETLIST_JOBS) \
                  --timescale 1ps/1ps --x-assign unique --x-initial unique -I$(HERE) -I$(YOSYS_ECP5) \
                  --top-module tb_top $(HERE)/bench.vlt

@@ -3,9 +3,10 @@
 
 // Yosys ships DP16KD as a black box and MULT18X18D not at all, so the netlist
 // run needs these two. They cover what synth_ecp5 instantiates: both ports 18
-// bits wide with byte enables on AD[1:0], or 36-bit words written on port A
-// and read on port B with byte enables on ADA[3:0]. The output registers,
-// chip selects, cascading and GSR are not modelled.
+// bits wide with byte enables on AD[1:0], both ports 9 bits wide on AD[13:3]
+// with an all-zero initial value, or 36-bit words written on port A and read
+// on port B with byte enables on ADA[3:0]. The output registers, chip selects,
+// cascading and GSR are not modelled.
 module DP16KD (
   input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3,
               DIA2, DIA1, DIA0,
@@ -54,12 +55,7 @@ module DP16KD (
   parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0;
 
   localparam bit WIDE = DATA_WIDTH_A == 36 || DATA_WIDTH_B == 36;
-
-  initial
-    if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)
-        || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
-        || RESETMODE != "ASYNC")
-      $fatal(1, "DP16KD %m: configuration not modelled");
+  localparam bit NARROW = DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9;
 
   // 1,024 rows of 18 bits; a 36-bit word is rows 2w (low half) and 2w + 1
   logic [17:0] row [1024];
@@ -73,6 +69,16 @@ module DP16KD (
     INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
     INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
     INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F};
+
+  initial begin
+    if (!(DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) && !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) && !NARROW
+        || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB"
+        || RESETMODE != "ASYNC")
+      $fatal(1, "DP16KD %m: configuration not modelled");
+    for (int r = 0; r < 64; r++)
+      if (NARROW && INITVAL[r] != '0)
+        $fatal(1, "DP16KD %m: initial value of a 9-bit memory not modelled");
+  end
 
   initial
     for (int r = 0; r < 1024; r++) row[r] = INITVAL[r / 16][20 * (r % 16) +: 18];
@@ -97,6 +103,11 @@ module DP16KD (
     return {enable[1] ? data[17:9] : old[17:9], enable[0] ? data[8:0] : old[8:0]};
   endfunction
 
+  // A 9-bit word is one half of an 18-bit row, the high half for odd words.
+  function automatic logic [17:0] half(logic [17:0] word, logic high);
+    return {9'b0, high ? word[17:9] : word[8:0]};
+  endfunction
+
   // port A: 18-bit read and write, or the write port of 36-bit words
   always @(posedge CLKA or posedge RSTA) begin
     if (RSTA && RESETMODE == "ASYNC") out_a <= '0;
@@ -106,6 +117,11 @@ module DP16KD (
           row[2 * address_a[13:5]]     <= merge(row[2 * address_a[13:5]], data_a, address_a[1:0]);
           row[2 * address_a[13:5] + 1] <= merge(row[2 * address_a[13:5] + 1], data_b, address_a[3:2]);
         end
+      end else if (NARROW) begin
+        if (WEA) row[address_a[13:4]] <= merge(row[address_a[13:4]], {2{data_a[8:0]}},
+                                               {address_a[3], !address_a[3]});
+        if (!WEA || WRITEMODE_A == "READBEFOREWRITE") out_a <= half(row[address_a[13:4]], address_a[3]);
+        else if (WRITEMODE_A == "WRITETHROUGH") out_a <= {9'b0, data_a[8:0]};
       end else begin
         if (WEA) row[address_a[13:4]] <= merge(row[address_a[13:4]], data_a, address_a[1:0]);
         if (!WEA || WRITEMODE_A == "READBEFOREWRITE") out_a <= row[address_a[13:4]];
@@ -123,6 +139,11 @@ module DP16KD (
       if (WIDE) begin
         out_low <= row[2 * address_b[13:5]];
         out_b <= row[2 * address_b[13:5] + 1];
+      end else if (NARROW) begin
+        if (WEB) row[address_b[13:4]] <= merge(row[address_b[13:4]], {2{data_b[8:0]}},
+                                               {address_b[3], !address_b[3]});
+        if (!WEB || WRITEMODE_B == "READBEFOREWRITE") out_b <= half(row[address_b[13:4]], address_b[3]);
+        else if (WRITEMODE_B == "WRITETHROUGH") out_b <= {9'b0, data_b[8:0]};
       end else begin
         if (WEB) row[address_b[13:4]] <= merge(row[address_b[13:4]], data_b, address_b[1:0]);
         if (!WEB || WRITEMODE_B == "READBEFOREWRITE") out_b <= row[address_b[13:4]];

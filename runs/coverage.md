@@ -207,3 +207,61 @@ On the merged data, the report exits 1 with a 95 % threshold:
     coverage: total line coverage 93.3 % is below 95 %       (exit 1)
     $ make -C tb/top coverage-merge-all COVERAGE=/tmp/coverage-empty
     coverage: no data in /tmp/coverage-empty/top.dat          (exit 2)
+
+## Five benches on the reworked units
+
+`make -C tb/top coverage-all COVERAGE_MIN=90 COVERAGE_JOBS=2` was run again on
+commit 16e900b (the RTL of d22208e, with the finder engines on occupancy
+bitmaps, the shorter lane pipeline, the smaller link units and MAC). Every
+bench passed (tb/top 9,787 checks, tb/proc 10,374), and the merged total is
+92.9 % of 2,716 lines:
+
+| File | Lines hit | Lines | Coverage |
+|---|---|---|---|
+| rtl/decision/accept_decoder.sv | 22 | 28 | 78.6 % |
+| rtl/decision/decision_buffer.sv | 43 | 43 | 100.0 % |
+| rtl/decision/decision_cuts.sv | 27 | 36 | 75.0 % |
+| rtl/decision/decision_unit.sv | 71 | 81 | 87.7 % |
+| rtl/decision/tick_unit.sv | 32 | 35 | 91.4 % |
+| rtl/eth/eth_buffer.sv | 26 | 31 | 83.9 % |
+| rtl/eth/eth_receive.sv | 204 | 208 | 98.1 % |
+| rtl/eth/eth_register_master.sv | 89 | 91 | 97.8 % |
+| rtl/eth/eth_transmit.sv | 235 | 236 | 99.6 % |
+| rtl/eth/mac_unit.sv | 11 | 11 | 100.0 % |
+| rtl/finder/finder_engine.sv | 54 | 68 | 79.4 % |
+| rtl/finder/finder_scan.sv | 118 | 118 | 100.0 % |
+| rtl/frame/distributor.sv | 51 | 51 | 100.0 % |
+| rtl/frame/frame_register.sv | 61 | 91 | 67.0 % |
+| rtl/frame/proc_core.sv | 49 | 49 | 100.0 % |
+| rtl/frame/proc_sequencer.sv | 7 | 7 | 100.0 % |
+| rtl/lane/lane.sv | 7 | 9 | 77.8 % |
+| rtl/lane/lane_associate.sv | 58 | 58 | 100.0 % |
+| rtl/lane/lane_expect.sv | 61 | 69 | 88.4 % |
+| rtl/lane/lane_fit.sv | 119 | 120 | 99.2 % |
+| rtl/lane/lane_sequence.sv | 6 | 6 | 100.0 % |
+| rtl/lib/mismatch_counter.sv | 12 | 20 | 60.0 % |
+| rtl/lib/pulse_sync.sv | 6 | 6 | 100.0 % |
+| rtl/lib/ram_secded.sv | 56 | 69 | 81.2 % |
+| rtl/lib/reg_bridge.sv | 40 | 44 | 90.9 % |
+| rtl/lib/secded_decode.sv | 1 | 7 | 14.3 % |
+| rtl/lib/secded_encode.sv | 0 | 6 | 0.0 % |
+| rtl/lib/sync_bit.sv | 3 | 3 | 100.0 % |
+| rtl/lib/table_bank.sv | 29 | 52 | 55.8 % |
+| rtl/lib/table_bank_ram.sv | 24 | 24 | 100.0 % |
+| rtl/lib/tmr_reg_copy.sv | 6 | 6 | 100.0 % |
+| rtl/lib/tmr_reset_chain.sv | 4 | 4 | 100.0 % |
+| rtl/link/link_pair.sv | 5 | 5 | 100.0 % |
+| rtl/link/link_receiver.sv | 351 | 364 | 96.4 % |
+| rtl/link/link_ring.sv | 62 | 66 | 93.9 % |
+| rtl/readout/readout_decode.sv | 27 | 27 | 100.0 % |
+| rtl/readout/readout_ram.sv | 9 | 9 | 100.0 % |
+| rtl/readout/readout_sender.sv | 109 | 110 | 99.1 % |
+| rtl/readout/readout_unit.sv | 220 | 233 | 94.4 % |
+| rtl/registers/count_crossing.sv | 17 | 17 | 100.0 % |
+| rtl/registers/link_registers.sv | 13 | 14 | 92.9 % |
+| rtl/registers/proc_registers.sv | 29 | 29 | 100.0 % |
+| rtl/registers/register_map.sv | 80 | 80 | 100.0 % |
+| rtl/top/clocking.sv | 27 | 27 | 100.0 % |
+| rtl/top/ctrl_unit.sv | 27 | 32 | 84.4 % |
+| rtl/top/trigger_top.sv | 16 | 16 | 100.0 % |
+| total | 2,524 | 2,716 | 92.9 % |

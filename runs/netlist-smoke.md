@@ -104,3 +104,36 @@ the link rings and the MAC's request and reply buffers. The netlist test will
 run once the block RAM model covers 9-bit ports (2,048 rows of 9 bits) or the
 FIFO is mapped to wider ports. `make netlist-bad` was not run, since it uses
 the same simulator.
+
+## Whole design, with 9-bit block RAM ports
+
+The bench's DP16KD model now covers both ports 9 bits wide (2,048 words,
+addressed on AD[13:3], each the low or high half of an 18-bit row) when the
+initial value is zero, which is how the readout FIFO uses them, and any 9-bit
+memory with an initial value still stops the run. IDDRX1F is in the
+Makefile's list of netlist models. A small bench wrote and read back all
+2,048 words of one 9-bit DP16KD through the model with no error, and reported
+2,048 errors when its expected values were changed; that bench is not kept.
+
+The netlist was the whole-design synthesis of run 13 (commit d22208e,
+`build/synth/trigger_top.json` of 2026-12-21 04:05 UTC, SHA-256 67a84556...),
+converted and run with the committed targets:
+
+    make -C tb/top netlist-convert
+    make -C tb/top netlist NETLIST_JOBS=3
+    make -C tb/top netlist-bad
+
+| Figure | Netlist |
+|---|---|
+| cells | 46,083 LUT4, 5,692 CCU2C, 48,065 TRELLIS_FF, 100 TRELLIS_DPR16X4, 99 DP16KD, 32 MULT18X18D, 5 IDDRX1F |
+| build | 1,067 s on three cores |
+| model frames | 40 passed, 0 failed |
+| idle frames | 9,457 passed, 0 failed |
+| launch | `8 (k + 1) + 64` for 13 of 13 frames with nonzero bits |
+| design assertions | 0 failed |
+| simulation | 261 s, 27.4 ms per frame |
+
+`make netlist-bad` reported the changed byte of model frame 20 as the only
+failure (9,497 passed, 1 failed) and exited with status 1. As before, the
+netlist run checks the decision pairs and their launch time, not the link
+masks or status, and timing is not simulated.

@@ -396,11 +396,15 @@ module proc_core
   end
 
   // one pulse each time every table has finished a scrub pass
+  // The pass flags are registered first. In the whole design the cut
+  // store's agent logic and the 29-input AND in front of pass_seen were the
+  // slowest proc path, and a pass report a cycle later changes nothing.
   localparam int TABLES = N_LANES * 7 + 1;
   logic [TABLES-1:0] pass_seen;
   logic [TABLES-1:0] pass_now;
 
-  assign pass_now = {lane_scrub_pass_done, decision_scrub_pass_done};
+  always_ff @(posedge clk)
+    pass_now <= reset_voted ? '0 : {lane_scrub_pass_done, decision_scrub_pass_done};
 
   always_ff @(posedge clk) begin
     if (reset_voted) begin

@@ -11,11 +11,13 @@ mkdir -p "$OUT"
 
 [ -f "$NETLIST" ] || { echo "pnr: netlist $NETLIST missing" >&2; exit 1; }
 
-# TMR_REGIONS=0 leaves the copies unconstrained, for a netlist whose copies
-# synthesis has merged; such a run is recorded as not meeting the region rule.
+# TMR_REGIONS=0 leaves the copies unconstrained. The region check after
+# routing then fails, and the run is recorded as not meeting the region rule.
+# With the regions on, nextpnr 0.11.1's annealing refinement runs about 30
+# times slower (runs/pnr-full.md, run 14).
+python3 scripts/tmr_copies.py "$NETLIST" --out "$OUT/copies.json"
 PRE_PLACE=""
 if [ "${TMR_REGIONS:-1}" = 1 ]; then
-    python3 scripts/tmr_copies.py "$NETLIST" --out "$OUT/copies.json"
     export TMR_COPIES="$OUT/copies.json"
     PRE_PLACE="--pre-place flow/pnr/tmr_regions.py"
 fi
@@ -32,4 +34,12 @@ grep -q "Program finished normally" "$OUT/nextpnr.log" || {
     exit 1
 }
 echo "pnr: seed $SEED finished with status ${status:-0}"
+
+# bitstream, with the edge-clock bridge's mode bit that nextpnr leaves out
+python3 flow/io/set_bridge_mode.py "$OUT/$TOP.config" "$OUT/${TOP}_bridge.config" || status=1
+ecppack --input "$OUT/${TOP}_bridge.config" --bit "$OUT/$TOP.bit" || status=1
+
+# copies on the routed design
+python3 scripts/check_regions.py "$OUT/routed.json" "$OUT/copies.json" > "$OUT/regions.txt" || status=1
+tail -n 1 "$OUT/regions.txt"
 exit ${status:-0}

@@ -18,6 +18,8 @@ UNITS = [
     ("frame", re.compile(r"processing\.(frames|frame_copy|sequencer)"), (240, 190, 40)),
     ("decision", re.compile(r"processing\.decisions|launch_buffer|timing"), (150, 70, 200)),
     ("link", re.compile(r"g_link|links\."), (40, 170, 90)),
+    ("readout", re.compile(r"^readout"), (60, 200, 210)),
+    ("ethernet", re.compile(r"^mac\.|^registers\."), (240, 130, 200)),
     ("other", re.compile(r""), (150, 150, 150)),
 ]
 BACKGROUND = (20, 20, 24)

@@ -266,18 +266,124 @@ minutes:
 Both runs were stopped. The design itself had to become smaller, and the
 next runs are on the reworked units.
 
+## Run 12: the reworked units, before the last lane and link changes
+
+The finder engines were reworked to keep occupancy bitmaps instead of
+counters, and the lanes, link units and MAC were made smaller (doc/budget.rst
+compares the units). Two intermediate trees were synthesized while the last
+lane and link changes were still being tested, and placed with the regions
+on:
+
+| Netlist | LUT4 | CCU2C | FF | Logic cells | Flip-flops |
+|---|---|---|---|---|---|
+| 12a: new finder, MAC and link area cut, old lanes | 46,569 | 5,739 | 51,615 | 74 % | 61 % |
+| 12b: 12a with the new lanes | 46,088 | 5,675 | 47,667 | 74 % | 56 % |
+
+Both placers now passed legalisation. The heap placer on 12a (seed 2, four
+threads) got through its first legalisation, which it never did at 94 %, and
+the static placer on 12a (seed 1) and 12b (seed 3) finished global placement
+and strict legalisation in about ten minutes. All three then stayed in the
+annealing refinement (run 14) and were stopped when the run 13 netlist was
+ready.
+
+## Run 13: the whole design of commit d22208e
+
+The tree of commit d22208e synthesized in 19 minutes to 46,083 LUT4,
+5,692 CCU2C, 100 DPR16X4, 48,065 flip-flops, 99 DP16KD and 32 MULT18X18D.
+The copy check passes (3,314 groups, 3,237 flip-flops per copy), and nextpnr
+packs it into
+
+    Info:          TRELLIS_FF:   48065/  83640    57%
+    Info:        TRELLIS_COMB:   61981/  83640    74%
+    Info:              DP16KD:      99/    208    47%
+    Info:          MULT18X18D:      32/    156    20%
+    Info:             EHXPLLL:       2/      4    50%
+    Info:                DCCA:       8/     56    14%
+
+Seeds 1 to 3 (static) and 4 (heap, three threads) with the region
+constraints all passed legalisation within 15 minutes and then did not get
+past the first iteration of the annealing refinement (run 14). Seed 6
+(static) without the regions placed and routed the whole design in 35
+minutes: global placement and legalisation 10 minutes, refinement 601 s,
+routing 795 s (255,060 arcs). It is the first routed run of the whole
+design.
+
+| Clock | Target (MHz) | Placement estimate (MHz) | Routed (MHz) | Result |
+|---|---|---|---|---|
+| link_clk_left | 120 | 62.9 | 79.9 | fail |
+| link_clk_right | 120 | 83.8 | 98.5 | fail |
+| proc_clk | 90 | 71.0 | 84.2 | fail |
+| eth_tx_clk | 125 | 120.5 | 136.8 | pass |
+| rgmii_rxc (eth_rx) | 125 | 124.0 | 145.4 | pass |
+| tick_clk | 40 | 157.4 | 135.3 | pass |
+| osc_clk (ctrl) | 25 | 78.9 | 77.0 | pass |
+| eth_tx_clk90 | 125 | | | no interior paths (ODDRX1F clock only) |
+
+nextpnr-ecp5 0.11.1 reports no hold figure, so hold is unchecked. The
+worst link path runs from a copy of the probe state through its vote, the
+walking-tap decision and the tap arithmetic into a copy of the tap
+register, nine LUT levels with 10.5 ns of its 12.5 ns in routing. The two
+copies at its ends sit 35 to 40 tiles from the logic between them:
+
+    Info:   clk-to-q  0.40  0.40 Source g_link[0].link_unit.receiver.probe_state_reg.copy_a.state_TRELLIS_FF_Q_6.Q
+    Info:    routing  3.68  4.08 Net g_link[0].link_unit.receiver.probe_state_reg.state_a[6] (36,2) -> (2,43)
+    ...
+    Info:    routing  3.17 12.52 Net g_link[0]...walk_down_..._LUT4_D_Z[6] (6,38) -> (38,2)
+    Info:      setup  0.00 12.52 Source g_link[0].link_unit.receiver.tap_reg.copy_b.state_TRELLIS_FF_Q_6.M
+    Info: 2.02 ns logic, 10.51 ns routing
+
+The worst proc path runs from the cut store's control register through its
+scrub agent and the host write guard into the AND of the 29 scrub-pass flags
+and the set/reset input of `pass_seen`, eleven LUT levels:
+
+    Info:   clk-to-q  0.40  0.40 Source processing.decisions.cut_store.control_register.copy_a.state_TRELLIS_FF_Q.Q
+    ...
+    Info:    routing  1.78 11.60 Net processing.scrub_pass_done_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_D_Z (59,31) -> (25,30)
+    Info:      setup  0.29 11.88 Source processing.pass_seen_TRELLIS_FF_Q_20.LSR
+    Info: 2.84 ns logic, 9.04 ns routing
+
+The region check on the routed design (`scripts/check_regions.py`) fails, as
+it must without the constraints: 7,067 of the 9,711 copy flip-flops are
+outside their copy's stripe.
+
+## Run 14: the region constraints slow the refinement
+
+With the copies constrained to their stripes, the annealing refinement that
+both placers run after legalisation did not reach its fifth iteration in 32
+to 56 minutes on any seed, while without the regions it ran 30 iterations in
+601 s (run 13, seed 6). Sampling the process with `perf` showed most of the
+time in one hash-chain lookup loop that does not appear in the run without
+regions, so we take it to be the placer's region membership test. Region
+pools with only the flip-flop sites (seeds 7 and 8, less than half the
+sites) showed the same loop and the same stall. nextpnr's source was not
+rebuilt or traced, so the exact cause is not known.
+
+| Seeds | Regions | Refinement |
+|---|---|---|
+| 1, 2, 3 (static), 4 (heap) | logic, flip-flop and RAM sites of each stripe | still in iteration 1 to 4 after 32 to 56 minutes, stopped |
+| 5 (static, `--no-tmdriv`) | the same | still in iteration 1 to 4 after 15 minutes, stopped |
+| 7, 8 (static) | flip-flop sites only | still in iteration 1 to 4 after 12 minutes, stopped |
+| 6 (static) | none | 30 iterations, 601 s |
+
+A script that moves the copies into their stripes after an unconstrained
+placement was tried on the I/O shell. A flip-flop fed through its slice's
+direct LUT input then has no route, so it would have to move with its LUT.
+That was not built.
+
 ## Placement picture
 
-No whole-design or main-path run finished placement, so there is no picture
-of either. `runs/placement-io-shell.png` shows the routed I/O shell with its
-stand-in core (seed 1, `flow/io/run.sh` settings), drawn by
-`scripts/placement_png.py`: the link pairs and their DELAYF and IDDRX2F
-cells on the left and right banks, the RGMII and oscillator cells on the top
-banks, and the small stand-in logic between them.
+`runs/placement.png` shows the routed whole design of run 13, seed 6, drawn
+by `scripts/placement_png.py` with one pixel block per tile, coloured by the
+unit that owns most of its cells: link units green on the left and right
+banks, finder engines red, lanes blue, frame register and sequencer yellow,
+decision unit purple, readout unit cyan, MAC and register map pink, the rest
+grey. The black rows are the block RAM and multiplier rows.
 
 ## Not checked
 
-No run of the main path or of the whole design finished placement, so no
-clock has a routed figure from either, hold is unchecked, the crossings'
-routed delays and the region placement of the copies have not been seen, and
-no bitstream was packed for the whole design (the I/O shell alone packs).
+The routed runs were made without the region constraints, so the copies are
+not in separate regions (run 14). nextpnr reports no hold figure. The
+crossings' routed delays were printed by nextpnr but not checked against
+their bounds. The routed configuration of seed 6 packs into a bitstream
+(`ecppack` after `flow/io/set_bridge_mode.py`, 2,157,207 bytes), which
+flow/pnr.sh now does after every run.

@@ -37,9 +37,9 @@ A row whose test does not exist yet says so.
      - Bins are uniform in phi per superlayer (offset and shift), so engines
        hold no tables.
      - Synthesis report shows no EBR in an engine. Scrub-pass watchdog run.
-     - Synthesis shows no EBR in any engine (runs/pnr-full.md, run 2). The
-       scrub-pass watchdog is built in the control unit but no run has
-       shown it.
+     - Synthesis shows no EBR in any engine (runs/pnr-full.md, runs 2 and
+       13, and the unit table of doc/budget.rst). The scrub-pass watchdog is
+       built in the control unit but no run has shown it.
    * - 3
      - An A7 peak of six hits can hold all six inner superlayers or miss A4,
        U5 and V6, and a 4-bit total can't tell them apart.
@@ -116,8 +116,10 @@ A row whose test does not exist yet says so.
      - Counts are snapshotted when a pass ends and an argmax scans about 30
        per cycle during the next pass.
      - Out-of-context run of one engine at 120 MHz with its LUT figure.
-     - Passed: both variants meet 120 MHz at grade 8 on four seeds
-       (runs/ooc-finder.md, run 8), A10 3,233 and A7 3,598 LUT4.
+     - Passed: both variants meet 120 MHz at grade 8 on three seeds
+       (runs/ooc-finder.md, run 9), A10 1,714 and A7 1,868 LUT4 with the
+       copies kept. The engines now keep occupancy bitmaps instead of the
+       counts, and the scan counts each chunk as it reads it.
    * - 10
      - About 1,240 triplicated bits and SECDED on every read port cost
        several thousand LUTs that no unit line named.
@@ -125,10 +127,10 @@ A row whose test does not exist yet says so.
      - A bottom-up budget in the specification, no engine tables, 72-bit
        buffer words and no master copies.
      - Full synthesis utilization against the bottom-up budget.
-     - Run: the main path needs 75 % of the logic cells (runs/pnr-full.md,
-       run 8), and the whole design with the readout unit, MAC and register
-       map 94 % and 89 % of the flip-flops (run 9), which does not place.
-       Open (doc/budget.rst).
+     - Run: the whole design needs 74 % of the logic cells and 57 % of
+       the flip-flops and places and routes (runs/pnr-full.md, run 13).
+       The lanes, link units and MAC stay 1.4 to 2.1 times their estimates
+       (doc/budget.rst).
    * - 11
      - EBR clock-to-out, SECDED correction, routing to a DSP row and the
        multiplier need about 10.3 ns of the 11.1 ns cycle.
@@ -137,8 +139,8 @@ A row whose test does not exist yet says so.
        multiplier inputs, units closed alone a third faster than their
        clocks.
      - Out-of-context lane run at 120 MHz.
-     - Passed: 133.2 to 133.8 MHz at grade 8 on four seeds
-       (runs/ooc-lane.md, run 12).
+     - Passed: 126.7 to 128.5 MHz at grade 8 on three seeds
+       (runs/ooc-lane.md, run 17).
    * - 12
      - Two writes that narrow a cut straddle a frame boundary, and a write to
        L moves the launch time.
@@ -176,8 +178,9 @@ A row whose test does not exist yet says so.
        and the edge-clock bridge to the right side.
      - Placed design and the constraint check.
      - The I/O shell routes with the edge clocks on four seeds and packs
-       (doc/clocks.rst). The right side differs from the plan where the
-       fabric forces it. The LPF check passes.
+       (doc/clocks.rst), and so does the whole design (runs/pnr-full.md,
+       run 13). The right side differs from the plan where the fabric
+       forces it. The LPF check passes.
    * - 17
      - nextpnr --pack-only does no timing analysis, so a changed FREQUENCY
        line passes.

@@ -33,6 +33,7 @@ Python 3.11 with numpy and pytest.
 
     make test        # what CI runs (.ci/run calls it)
     make pnr         # place and route on seeds 1 to 4, side by side
+    make pnr TMR_REGIONS=0   # the same without the region constraints (known issue 2)
     make release     # pnr, the long benches and the physics figures
 
 `make test` generates the constants and tables from the model, then runs
@@ -56,51 +57,50 @@ Each figure names the run or bench that made it and the commit it was made on.
 | Model rejection of background events by bit 0 | met | 90.45 ± 0.21 % against at least 40 % (same run) | 52f6277 |
 | Model signal-event loss by bit 0 | met | 0.12 ± 0.02 % against at most 1 % (same run) | 52f6277 |
 | Model tests | pass | 292 passed, 2 slow ones run on request (CI model-tests step) | 2f145fc |
-| Finder engine, bit exact against the model | pass | tb/finder: 16,000 peaks, 3,200 at full occupancy, directed cases, reset and upset injection | 2f145fc |
-| Finder engine out of context, 120 MHz | met | A10 152.9 to 170.3 MHz, A7 134.8 to 159.9 MHz at grade 8, four seeds (runs/ooc-finder.md, run 8) | cad1d11 |
-| Lane, bit exact against the model | pass | tb/lane: all 15 steps, every track of 1,000 mixed events, full occupancy, table upsets, resets | 2f145fc |
-| Lane out of context, 120 MHz | met | 133.2 to 133.8 MHz at grade 8, four seeds (runs/ooc-lane.md, run 12) | 727ae7b |
-| Link unit out of context, 160 MHz | met | 165.6 to 168.1 MHz with the copies kept, four seeds (runs/ooc-link.md) | 4fd4bbd |
+| Finder engine, bit exact against the model | pass | tb/finder: 16,000 peaks, 3,200 at full occupancy, directed cases, reset and upset injection; `full` 160,000 peaks | 4ecde16 |
+| Finder engine out of context, 120 MHz | met | model constants: A10 172.6 to 197.7 MHz, A7 172.7 to 186.8 MHz; copies kept or stress constants: 145.9 to 185.2 MHz; grade 8, three seeds (runs/ooc-finder.md, run 9) | 4ecde16 |
+| Lane, bit exact against the model | pass | tb/lane: all 15 steps, every track of 1,000 mixed events, full occupancy, table upsets, resets | 09ab5fb |
+| Lane out of context, 120 MHz | met | 126.7 to 128.5 MHz at grade 8, three seeds (runs/ooc-lane.md, run 17) | 09ab5fb |
+| Link unit out of context, 160 MHz | met | 164.5 to 166.5 MHz with the copies kept, three seeds (runs/ooc-link.md, area cut) | d22208e |
 | Link training time | met | at most 570 us per training, so a training and its retry fit the 2 ms allowed (doc/link.rst); links train 477 to 480 us after reset in tb/top | 4fd4bbd |
 | Decision and tick units out of context | met | 147.5 to 151.7 MHz for 120, 158.3 to 173.1 MHz for 53 (runs/ooc-decision.md) | 7911cb0 |
 | Readout unit out of context | met | proc 135.6 to 143.5 MHz for 120, eth_tx 172.8 to 179.2 MHz for 167, three seeds, copies kept (runs/ooc-readout.md) | 54b5592 |
-| MAC out of context, 167 MHz | met | eth_rx 172.1 to 172.7 MHz, eth_tx 170.4 to 173.9 MHz, three seeds, copies kept (runs/ooc-ethernet.md) | 54b5592 |
+| MAC out of context, 167 MHz | met | eth_rx 167.3 to 189.9 MHz, eth_tx 171.0 to 178.0 MHz, three seeds, copies kept (runs/ooc-ethernet.md, run 2) | 1d5fd83 |
 | Decision, buffer and tick bench | pass | tb/decision: 1,000 events, directed cut and vote cases, resets, resync, cut-set host port | 2f145fc |
 | Proc-domain pipeline against the model | pass | tb/proc: every decision, track and peak of 300 frames with resets and masked links, and of 10,000 events | 2f145fc |
-| 20,000 single upsets in protected state | pass, proc domain only | 20,000 upsets over the 10,000-event run: all 9,988 decisions right and every corrected upset counted; the same with 20,000 register upsets, two in a cycle (runs/upsets.md) | 54b5592 |
+| 20,000 single upsets in protected state | pass, proc domain only | 20,000 upsets over the 10,000-event run: all 9,988 decisions right and every corrected upset counted; the same with 20,000 register upsets, two in a cycle (runs/upsets.md) | d22208e |
 | Readout bench | pass | tb/readout: 180,637 checks over 6,000 frames with resets, stalls, drops and planted RAM upsets; 7 self tests caught | 2f145fc |
 | Ethernet bench | pass | tb/eth: 896 checks of ARP, register requests, malformed frames, readout datagrams and resets; 15 self tests caught | 2f145fc |
 | Register bench | pass | tb/registers: 896 checks of every register, guards, status codes, counters and resets; 5 self tests caught | 2f145fc |
-| Pin-level bench | pass | tb/top: all 300 model frames decided right at exactly 8(k+1)+64 ticks, masks right, 16 failed probes cost 16 frames, no design assertion | 2f145fc |
-| Four-state run (Icarus) | pass | no unknown control signal after each domain's reset, 34,133 samples (tb/fourstate) | 2f145fc |
-| Line coverage, five benches merged | met | 93.3 % of 2,670 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers; tb/top and tb/proc alone 84.5 % (runs/coverage.md) | 5f0c593 with the readout edit of 8b86020 |
-| Netlist smoke test | pass on the main path, fails on the whole design | 40 model frames right on the netlist of 75dd8ca; on the integrated netlist the simulation stops at time 0 because the bench's DP16KD model has no 9-bit mode (runs/netlist-smoke.md) | 75dd8ca, 2f145fc |
+| Pin-level bench | pass | tb/top: all 300 model frames decided right at exactly 8(k+1)+64 ticks, masks right, 18 failed probes cost 18 frames, no design assertion (CI top-bench step) | 9c476df |
+| Four-state run (Icarus) | pass | no unknown control signal after each domain's reset, 34,133 samples (tb/fourstate) | 9c476df |
+| Line coverage, five benches merged | met | 92.9 % of 2,716 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers (runs/coverage.md) | 16e900b |
+| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 13, launch at 8(k+1)+64; `netlist-bad` reports its changed frame alone (runs/netlist-smoke.md) | d22208e netlist, bench of this commit |
 | Processing latency | met | decision written 117 proc cycles (1.30 us) after the frame's last bit is due; launch at L = 64 ticks (1.6 us) against 2.0 us (tb/proc) | 253c8c8 |
 | I/O shell with the edge-clock bridge, place and route | met | every clock met on four seeds (doc/clocks.rst) | 98aea3d |
 | LPF check against the pin plan, clock table and Trellis database | pass | tests/constraints | 2f145fc |
-| Netlist TMR check, shared-voter mode | pass | 682 groups, 3,423 bits, three flip-flops each (run 10 netlist) | 8b86020 |
-| Copy groups for the region constraints | pass | 3,696 groups, three copies each, no carry chain driving copies (run 10 netlist); main path 2,515 groups (run 8) | 8b86020 |
-| Whole design, synthesis and packing | runs, does not fit | 62,031 LUT4, 6,098 CCU2C, 74,703 flip-flops, 99 DP16KD, 32 MULT18X18D (run 10); packed into 79,173 of 83,640 logic cells (94 %) and 89 % of the flip-flops (CI synth-pack step; runs/pnr-full.md; doc/budget.rst) | 8b86020, 734498c |
-| Whole design, place and route | not reached | the heap placer fails its first legalisation at 94 % (run 9) | 2f145fc |
-| Main path, place and route | not reached | 75 % of the logic cells and 78 % of the flip-flops; the static placer's strict legalisation did not finish in 79 minutes on three seeds (65 minutes without regions), and the heap placer failed its first legalisation (runs/pnr-full.md, run 8) | 4fd4bbd |
-| CI (`make test` in a clean clone, empty HOME) | pass | 18 steps passed, 1 listed miss (tmr-check), 0 unexpected; 29 minutes 37 seconds (synthesis and packing 29 minutes, four-state run 20 minutes) | 734498c |
-| Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 3 do not build (doc/faults.rst, CI faults step) | 2f145fc |
+| Netlist TMR check, shared-voter mode | pass | 640 groups, 3,044 bits, three flip-flops each (CI, run 13 netlist) | 9c476df |
+| Copy groups for the region constraints | pass | 3,314 groups, 3,237 flip-flops per copy, no carry chain driving copies (CI, run 13 netlist) | 9c476df |
+| Whole design, synthesis and packing | pass | 46,083 LUT4, 5,692 CCU2C, 48,065 flip-flops, 99 DP16KD, 32 MULT18X18D (run 13); packed into 61,981 of 83,640 logic cells (74 %) and 57 % of the flip-flops (CI synth-pack step; runs/pnr-full.md; doc/budget.rst) | d22208e, 9c476df |
+| Whole design, place and route | routed on four seeds, link clocks and proc missed | every seed routes and packs a bitstream; link_clk_left 83.1 to 123.7 and link_clk_right 102.4 to 111.0 MHz against 120, proc_clk 84.8 to 96.6 against 90 (met on seeds 2 and 3); eth_tx 130.7 to 156.0 and eth_rx 145.7 to 176.8 against 125, tick 100.4 to 132.2 against 40, ctrl 75.0 to 78.9 against 25 on every seed; without the region constraints, 42 to 47 minutes a seed (runs/pnr-full.md, run 15) | e2e1e6a |
+| Copies in separate regions on the routed design | not met | with the region constraints the placers' refinement stalls (run 14), and the routed runs without them have 7,115 to 7,180 of 9,711 copy flip-flops outside their stripes on every seed (`scripts/check_regions.py`, run 15) | e2e1e6a |
+| CI (`make test` in a clean clone, empty HOME) | pass | 18 steps passed, 1 listed miss (tmr-check), 0 unexpected; 24 minutes 50 seconds beside four place-and-route runs (synthesis and packing 25 minutes, four-state run 14 minutes) | a8acbb7 |
+| Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 5 do not build, 1 line gone (doc/faults.rst, CI faults step) | 9c476df |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **The whole design does not fit the device as built.** With the readout unit, the MAC and the register map added, synthesis gives 74,710 LUT4 equivalents and 74,706 flip-flops, which nextpnr packs into 94 % of the logic cells and 89 % of the flip-flops, and the heap placer fails its first legalisation (runs/pnr-full.md, run 9). The lanes (16,515), link units (12,374), MAC (4,016) and register map with its counters (4,324) are 1.5 to 2.3 times their estimates (doc/budget.rst). No clock of the whole design has a routed figure, hold is unchecked and no bitstream of the whole design exists.
-2. **The main path does not finish placement either.** Without the readout unit, MAC and register map (commit 4fd4bbd) the design packs into 75 % of the logic cells and 78 % of the flip-flops. Global placement takes 12 minutes, but the static placer's strict legalisation had not finished after 79 minutes on three seeds, nor after 65 minutes without the region constraints, and the heap placer fails its first legalisation (runs/pnr-full.md, run 8). Three attempts have missed this target: the area reduction from 101 % to 75 % of the logic cells (run 4), the unmapping of rare set/reset and enable controls (1,197 to 386 control sets, run 6), and the removal of carry chains that fed several copies (runs 6 to 8). The limit is flip-flop density under nextpnr's rule of two set/reset lines per PLC tile; the finder engines hold 32,544 flip-flops and the lanes 15,469 (doc/budget.rst), and the next step is to move the engines' snapshots and the frame register's rings out of flip-flops.
+1. **The link clocks and the proc clock of the whole design miss their targets.** The whole design now fits: 74 % of the logic cells and 57 % of the flip-flops, after the finder engines moved from 240 hypothesis counters to occupancy bitmaps and the lanes, link units and MAC were made smaller (doc/budget.rst). It places and routes on every seed without the region constraints, in 42 to 47 minutes, and every routed configuration packs into a bitstream. On the four seeds of `make pnr` (run 15) no seed meets every clock: link_clk_left reaches 83.1 to 123.7 MHz and link_clk_right 102.4 to 111.0 MHz against 120 MHz, and proc_clk 84.8 to 96.6 MHz against 90 MHz (met on seeds 2 and 3, after the scrub-pass flags of the worst run 13 path were registered). eth_tx, eth_rx, tick and ctrl meet theirs on every seed. The worst paths left are mostly routing between units (the lane-bus valid flag to a lane's bus sequencer, 9.8 ns of routing in 11.8 ns) and the link state machine's timer, and only one fix was made and rerun. nextpnr reports no hold figure, so hold is unchecked. The lanes (15,713 LUTs), link units (11,220) and MAC (3,548) are still 1.4 to 2.1 times their estimates.
+2. **The copies are not placed in separate regions.** With the copy flip-flops constrained to their column stripes, both placers pass legalisation but their annealing refinement stalls, still in its first iterations after 32 to 56 minutes against 601 s for the whole refinement without the regions (runs/pnr-full.md, run 14). The routed runs are therefore made with `TMR_REGIONS=0`, and the region check on the routed design fails (7,115 to 7,180 of 9,711 copy flip-flops outside their stripes in run 15). Two forms of the constraint were tried, regions over all logic sites and over flip-flop sites only, and both stalled. Moving the copies into their stripes after an unconstrained placement was tried on the I/O shell and dropped, because a flip-flop fed through its slice's direct LUT input has no route once it is moved alone.
 3. **Only one voter per triplicated bit survives synthesis.** read_slang flattens the design, so the flow keeps the three flip-flops apart with keep attributes and synthesis merges the three voters into one shared majority. The requirement that the copies stay distinct is met for the flip-flops; the plan's three voters per bit is not, because the library's three-voter register costs about 7.5 LUT4 per bit, which the device cannot afford (doc/budget.rst). The strict netlist check (tmr-check) is a listed miss; the shared-voter check must pass.
 4. **Lane tables use 14 EBRs per lane against the plan's 8**, because a 36-bit table with a scrub port takes two DP16KD in true dual-port mode; the device has EBRs to spare (99 of 208 used).
-5. **Link drift margin.** A failed drift probe costs only its own frame at the bench's drift of 0.2 ps/us. In 5,000-frame drift runs, frames lost beyond one per failed probe were 6 at 0.4 ps/us and 95 at 0.8 ps/us. `make -C tb/top hooks` fails: the dropped link needs about 2,400 frames to retrain and the run ends 1,650 frames after the drop, and a planted CRC error on a probe frame is counted twice by the bench. The board's links are synchronous to the reference, so the physical drift is far slower; nothing has been measured on hardware.
+5. **Link drift margin and plain link flags.** The link unit's walking flag, last-pair flag and run-close flag are plain flip-flops rebuilt every cycle, and an upset in the run-close flag in the one cycle it is read can write a wrong centre during training (doc/link.rst). A failed drift probe costs only its own frame at the bench's drift of 0.2 ps/us. In 5,000-frame drift runs, frames lost beyond one per failed probe were 6 at 0.4 ps/us and 95 at 0.8 ps/us. `make -C tb/top hooks` fails: the dropped link needs about 2,400 frames to retrain and the run ends 1,650 frames after the drop, and a planted CRC error on a probe frame is counted twice by the bench. The board's links are synchronous to the reference, so the physical drift is far slower; nothing has been measured on hardware.
 6. **Not built:** the spy and playback memories; host writes of the lane tables (status 1); the frame-number recovery from link tags after a relock; the switch of retained logic to the local oscillator during a reference loss (the clock selector exists in the library only; DCSC does not route in nextpnr 0.11.1); the system PLL reset control; MDIO (the PHY must come up from its strapped defaults at 1000 Mb/s); registers for the readout unit's dropped accepts and the MAC's bad-frame and dropped-request counts, which are flagged but not counted.
-7. **Not run:** the link-loss and reference-loss runs; a run past the 4,096-frame tag wrap after a link reset; upset injection outside the proc core (link, tick, ctrl, Ethernet and readout domains, the reset synchronizers and the register bridges); the crossing and region checks on a routed design; the independent link bench.
+7. **Not run:** the link-loss and reference-loss runs; a run past the 4,096-frame tag wrap after a link reset; upset injection outside the proc core (link, tick, ctrl, Ethernet and readout domains, the reset synchronizers and the register bridges); the crossing check on a routed design; the independent link bench.
 8. **Readout limits.** An event is read whole only when its accept latency is at most 472 ticks with the builder idle, or 192 ticks behind a full accept queue; later ones may come out empty although the accept latency register allows 504. The accept and reset command cross from tick in plain pulse synchronizers, and the tap frame numbers are unprotected, so one upset there can add or lose a command or misfile one cycle's ring writes. The ring epoch repeats after 16 proc resets. The event FIFO's EBR is read without its output register, which leaves about 1.7 ns of routing margin at 167 MHz (runs/ooc-readout.md).
-9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation.
+9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation. eth_rx compares the destination addresses byte by byte with the eth_tx address registers instead of a synchronized copy, so a frame that arrives while a guarded address write lands can be judged against a mix of the old and new address (doc/ethernet.rst).
 10. **Register map limits.** The count crossings' unprotected step registers can add one wrong step after an upset, and the tick unit's register done flag is a plain flip-flop, so an upset there stalls the tick bridge until a tick reset. The board number crosses to proc as a slowly changing level.
-11. **Netlist smoke test of the whole design fails** before its first frame: the integrated netlist builds (29 minutes), but the readout FIFO's block RAMs use 9-bit ports, which the bench's own DP16KD model (tb/top/netlist_cells.sv) does not cover, and IDDRX1F is missing from the target's model list (runs/netlist-smoke.md). The two-bench coverage target (`make -C tb/top coverage`) gives 84.5 % on the integrated tree; the five-bench target (`coverage-all`) gives 93.3 %.
-12. **CI takes longer than twenty minutes**, about 30 minutes in a clean clone, because whole-design synthesis and packing alone take about 29 minutes on one core and the four-state run about 20 minutes.
-13. **Edge clocks on the right side differ from the plan** where the fabric forces it, and nextpnr 0.11.1 does not write the edge-clock bridge's mode bit, so the flow patches the configuration before ecppack (doc/clocks.rst). Not tried on hardware.
-14. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents.
+11. **CI takes longer than twenty minutes**, 24 to 25 minutes in a clean clone (commits 9c476df and a8acbb7), because whole-design synthesis and packing alone take 24 to 25 minutes on one core (19 minutes on an idle machine) and the four-state run 14 minutes.
+12. **Edge clocks on the right side differ from the plan** where the fabric forces it, and nextpnr 0.11.1 does not write the edge-clock bridge's mode bit, so the flow patches the configuration before ecppack (doc/clocks.rst). Not tried on hardware.
+13. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents.

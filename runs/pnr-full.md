@@ -370,6 +370,51 @@ placement was tried on the I/O shell. A flip-flop fed through its slice's
 direct LUT input then has no route, so it would have to move with its LUT.
 That was not built.
 
+## Run 15: scrub-pass flags registered, four seeds
+
+The worst proc path of run 13 ended in the AND of the 29 scrub-pass flags
+and the set/reset input of `pass_seen`, so the flags now pass a register
+first (commit e2e1e6a). The tree synthesized to 46,079 LUT4, 5,677 CCU2C and
+48,082 flip-flops (74 % of the logic cells, 57 % of the flip-flops), and
+`make pnr`'s four seeds ran side by side with `TMR_REGIONS=0` (static
+placer), each in 42 to 47 minutes on a shared machine. Every seed routed,
+and every routed configuration packs into a bitstream. Figures in MHz, from
+`scripts/pnr_summary.py build/pnr 1 2 3 4`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Run 13, seed 6 | Run 13, seed 2 |
+|---|---|---|---|---|---|---|---|
+| link_clk_left | 120 | 83.1 | 123.7 | 89.0 | 103.6 | 79.9 | 110.0 |
+| link_clk_right | 120 | 110.3 | 111.0 | 104.8 | 102.4 | 98.5 | 125.2 |
+| proc_clk | 90 | 89.7 | 92.4 | 96.6 | 84.8 | 84.2 | 70.0 |
+| eth_tx_clk | 125 | 130.7 | 146.4 | 133.8 | 156.0 | 136.8 | 140.5 |
+| rgmii_rxc (eth_rx) | 125 | 158.9 | 176.8 | 145.7 | 174.0 | 145.4 | 122.6 |
+| tick_clk | 40 | 121.2 | 132.2 | 100.4 | 128.1 | 135.3 | 128.9 |
+| osc_clk (ctrl) | 25 | 77.9 | 78.9 | 75.0 | 75.7 | 77.0 | 75.1 |
+
+proc_clk now meets 90 MHz on seeds 2 and 3 and misses by 0.3 and 5.2 MHz on
+seeds 1 and 4. The link clocks miss on every seed except link_clk_left on
+seed 2. The Ethernet, tick and ctrl clocks meet on every seed of run 15. No
+seed meets every clock, and hold is not reported.
+
+The worst paths are now dominated by routing between units rather than by
+logic depth. On seed 4 the proc path runs from the frame register's lane-bus
+valid flag to a lane's bus sequencer and the address of its expected-phi
+LUT RAM, with two legs of more than 1.7 ns and one of 3.3 ns:
+
+    Info:    routing  3.34  4.37 Net processing.g_lane[0].lane_unit.bus_start (88,37) -> (97,93)
+    Info:    routing  1.73  6.78 Net processing.g_lane[1].lane_unit.bus_sequence.counter.copy_a.write_data_LUT4_Z_2_D[2] (97,93) -> (68,87)
+    Info:      setup  0.00 11.80 Source processing.g_lane[1].lane_unit.g_associate[1].associate_unit.expected_inverse_TRELLIS_FF_Q_14.DI
+    Info: 2.02 ns logic, 9.78 ns routing
+
+The link paths are the link state machine's timer (seed 2, right side, ten
+LUT levels) and, on seed 3, the left side's upset counter, whose copy
+flip-flops lie far apart (1.44 ns logic, 9.80 ns routing). On seed 1 the
+proc path is the proc domain's RAM correction count (2.90 ns logic, 8.25 ns
+routing).
+
+The region check fails on every seed, as it must without the constraints
+(7,115 to 7,180 of 9,711 copy flip-flops outside their stripes).
+
 ## Placement picture
 
 `runs/placement.png` shows the routed whole design of run 13, seed 6, drawn

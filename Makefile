@@ -34,6 +34,7 @@ pnr: synth
 	for seed in $(SEEDS); do \
 	    $(PYTHON) scripts/stage.py pnr-$$seed --inputs $(BUILD)/synth/trigger_top.json \
 	        constraints/trigger.lpf flow/pnr.sh flow/pnr/tmr_regions.py scripts/tmr_copies.py \
+	        scripts/check_regions.py flow/io/set_bridge_mode.py \
 	        --outputs $(BUILD)/pnr/seed-$$seed/routed.json -- env SEED=$$seed flow/pnr.sh & \
 	done; wait
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)
@@ -42,6 +43,9 @@ release: generated pnr
 	$(MAKE) -C tb/finder full
 	$(MAKE) -C tb/lane full
 	$(MAKE) -C tb/proc long
+	$(MAKE) -C tb/proc upsets upsets-registers upsets-pairs
+	$(MAKE) -C tb/top coverage-all COVERAGE_MIN=90
+	$(MAKE) -C tb/top netlist-convert netlist netlist-bad
 	$(PYTHON) -m model.physics --events 20000 --seed 1000
 
 clean:

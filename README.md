@@ -34,7 +34,7 @@ Python 3.11 with numpy and pytest.
     make test        # what CI runs (.ci/run calls it)
     make pnr         # place and route on seeds 1 to 4, side by side
     make pnr TMR_REGIONS=0   # the same without the region constraints (known issue 2)
-    make release     # pnr, the long benches and the physics figures
+    make release     # pnr, the long benches, the upset runs, coverage, the netlist smoke test and the physics figures
 
 `make test` generates the constants and tables from the model, then runs
 the lint, the model and script tests, the LPF check, every unit bench, the

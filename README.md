@@ -84,7 +84,7 @@ Each figure names the run or bench that made it and the commit it was made on.
 | Whole design, synthesis and packing | pass | 46,083 LUT4, 5,692 CCU2C, 48,065 flip-flops, 99 DP16KD, 32 MULT18X18D (run 13); packed into 61,981 of 83,640 logic cells (74 %) and 57 % of the flip-flops (CI synth-pack step; runs/pnr-full.md; doc/budget.rst) | d22208e, 9c476df |
 | Whole design, place and route | routed on four seeds, link clocks and proc missed | every seed routes and packs a bitstream; link_clk_left 83.1 to 123.7 and link_clk_right 102.4 to 111.0 MHz against 120, proc_clk 84.8 to 96.6 against 90 (met on seeds 2 and 3); eth_tx 130.7 to 156.0 and eth_rx 145.7 to 176.8 against 125, tick 100.4 to 132.2 against 40, ctrl 75.0 to 78.9 against 25 on every seed; without the region constraints, 42 to 47 minutes a seed (runs/pnr-full.md, run 15) | e2e1e6a |
 | Copies in separate regions on the routed design | not met | with the region constraints the placers' refinement stalls (run 14), and the routed runs without them have 7,115 to 7,180 of 9,711 copy flip-flops outside their stripes on every seed (`scripts/check_regions.py`, run 15) | e2e1e6a |
-| CI (`make test` in a clean clone, empty HOME) | pass | 18 steps passed, 1 listed miss (tmr-check), 0 unexpected; 24 minutes 50 seconds beside four place-and-route runs (synthesis and packing 25 minutes, four-state run 14 minutes) | a8acbb7 |
+| CI (`make test` in a clean clone, empty HOME) | pass | 18 steps passed, 1 listed miss (tmr-check), 0 unexpected; 23 minutes 43 seconds (synthesis and packing 23 minutes, four-state run 12 minutes); a8acbb7 the same in 24 minutes 50 seconds | 177cf46 |
 | Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 5 do not build, 1 line gone (doc/faults.rst, CI faults step) | 9c476df |
 
 ## Known issues
@@ -101,6 +101,6 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 8. **Readout limits.** An event is read whole only when its accept latency is at most 472 ticks with the builder idle, or 192 ticks behind a full accept queue; later ones may come out empty although the accept latency register allows 504. The accept and reset command cross from tick in plain pulse synchronizers, and the tap frame numbers are unprotected, so one upset there can add or lose a command or misfile one cycle's ring writes. The ring epoch repeats after 16 proc resets. The event FIFO's EBR is read without its output register, which leaves about 1.7 ns of routing margin at 167 MHz (runs/ooc-readout.md).
 9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation. eth_rx compares the destination addresses byte by byte with the eth_tx address registers instead of a synchronized copy, so a frame that arrives while a guarded address write lands can be judged against a mix of the old and new address (doc/ethernet.rst).
 10. **Register map limits.** The count crossings' unprotected step registers can add one wrong step after an upset, and the tick unit's register done flag is a plain flip-flop, so an upset there stalls the tick bridge until a tick reset. The board number crosses to proc as a slowly changing level.
-11. **CI takes longer than twenty minutes**, 24 to 25 minutes in a clean clone (commits 9c476df and a8acbb7), because whole-design synthesis and packing alone take 24 to 25 minutes on one core (19 minutes on an idle machine) and the four-state run 14 minutes.
+11. **CI takes longer than twenty minutes**, 24 to 25 minutes in a clean clone (commits 9c476df, a8acbb7 and 177cf46), because whole-design synthesis and packing alone take 23 to 25 minutes on one core (19 minutes on an idle machine) and the four-state run 14 minutes.
 12. **Edge clocks on the right side differ from the plan** where the fabric forces it, and nextpnr 0.11.1 does not write the edge-clock bridge's mode bit, so the flow patches the configuration before ecppack (doc/clocks.rst). Not tried on hardware.
 13. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents.

@@ -108,16 +108,14 @@ Configuration registers use ``RESETTABLE = 0``: they keep their value through
 a domain reset and take INIT only at device configuration. When
 ``RESETTABLE = 1`` a copy held in reset while the others are not shows as a
 mismatch, and it returns to the vote at the first edge after its reset falls.
-A single reset synchronizer upset (see ``tmr_reset_sync``) therefore makes
-each register of the domain whose value differs from INIT report a mismatch
-in two consecutive cycles.
+The unit benches drive the three reset inputs apart to show this. In the
+design all three take the same voted reset (see ``tmr_reset_sync``).
 
 tmr_reset_sync
 --------------
 
-Three reset synchronizers, one per register copy (``copy_a`` to ``copy_c``,
-each a ``tmr_reset_chain``), so that an upset in a synchronizer flip-flop
-resets only one copy, and a voted reset for untriplicated logic.
+Three reset synchronizers (``copy_a`` to ``copy_c``, each a
+``tmr_reset_chain``) and their majority, which resets the whole domain.
 
 ==============  =========  =====  ===============================================
 Port            Direction  Width  Function
@@ -125,9 +123,9 @@ Port            Direction  Width  Function
 clk             in         1      domain clock
 reset_request   in         1      asynchronous reset request
 reset_copy      out        3      reset of copy A, B and C of the domain's
-                                  triplicated registers
-reset_voted     out        1      majority of ``reset_copy``, for untriplicated
-                                  logic
+                                  triplicated registers, each equal to
+                                  ``reset_voted``
+reset_voted     out        1      majority of the three chains
 ==============  =========  =====  ===============================================
 
 Parameter ``STAGES`` (default 3) is the chain length. A rising
@@ -137,10 +135,18 @@ of ``clk``. The chains power up asserted, so a domain leaves configuration in
 reset and is released ``STAGES`` edges after its clock starts with the
 request low.
 
-An upset in one flip-flop of chain ``i`` asserts ``reset_copy[i]`` for at
-most one cycle and leaves ``reset_voted`` low. ``reset_voted`` is a LUT output
-that drives asynchronous resets. Its inputs change one at a time except at a
-release, where all three fall and the output can only fall once.
+An upset in one flip-flop of a chain is outvoted and leaves every output
+low. ``reset_voted`` is a LUT output that drives asynchronous resets. Its
+inputs change one at a time except at a release, where all three fall and
+the output can only fall once.
+
+The three ``reset_copy`` outputs carry the same net. nextpnr places the eight
+flip-flops of a logic tile on one clock and one set/reset net, so a reset net
+per copy kept the copies of every register out of a shared tile. On the full
+device that left one copy of many registers 30 to 90 tiles from its logic,
+which was most of the routing on the worst link and proc paths of run 15
+(runs/pnr-full.md). The port stays three bits wide so that the unit benches
+can still reset one copy alone.
 
 sync_bit and tmr_sync
 ---------------------

@@ -41,9 +41,13 @@ The library cells carry an ``UPSET_INJECTION`` hook for simulation only,
 which flips one bit of one copy, synchronizer stage or RAM word on request.
 The proc-core testbench uses it for the 20,000-upset run (runs/upsets.md).
 
-Each copy takes its reset from its own synchronizer (``tmr_reset_sync``), so
-an upset in one synchronizer resets one copy and the voters restore it.
-Untriplicated logic takes the majority of the three synchronized resets.
+Each domain's reset passes three synchronizers (``tmr_reset_sync``), and the
+majority of the three resets every copy and the untriplicated logic alike. An
+upset in one synchronizer is outvoted and resets nothing. The copies of a
+register once took one synchronizer each, but nextpnr puts the eight
+flip-flops of a logic tile on one set/reset net, so three reset nets per
+domain kept the copies of every register out of a shared tile and left one of
+them far from its logic (runs/pnr-full.md, run 16).
 
 Configuration registers (``RESETTABLE = 0``) are set only at device
 configuration and by host writes. A domain reset never clears them.

@@ -19,8 +19,9 @@ for source in $SOURCES; do
     [ -f "$source" ] || { echo "synth: missing source $source" >&2; exit 1; }
 done
 
-# A slice's flip-flops share one clock enable and one set/reset, and a PLC
-# tile has only two set/reset lines, so a sync reset or enable shared by few
+# A slice's flip-flops share one clock enable, and nextpnr puts all eight
+# flip-flops of a PLC tile on one clock and one set/reset net, so a sync reset
+# or enable shared by few
 # flip-flops wastes slices and leaves cells the placer cannot legalise at this
 # density. Such controls are unmapped into the D logic before the flip-flops
 # are mapped. The cell list is the one synth_ecp5 legalises to.

@@ -379,11 +379,20 @@ module proc_core
     .mismatch (upset_seen)
   );
 
-  logic [5:0] ram_corrected;
+  // The correction flags are registered before they are summed, because the
+  // cut store's scrub flag arrives late through its host-port arbitration.
+  logic [3:0]                    ring_corrected_held;
+  logic [N_LANES-1:0][6:0]       lane_corrected_held;
+  logic                          decision_corrected_held;
+  logic [5:0]                    ram_corrected;
+
   always_ff @(posedge clk) begin
-    ram_corrected <= 6'(ring_corrected)
-                   + 6'($countones(lane_scrub_corrected))
-                   + 6'(decision_scrub_corrected);
+    ring_corrected_held     <= ring_corrected;
+    lane_corrected_held     <= lane_scrub_corrected;
+    decision_corrected_held <= decision_scrub_corrected;
+    ram_corrected <= 6'(ring_corrected_held)
+                   + 6'($countones(lane_corrected_held))
+                   + 6'(decision_corrected_held);
     if (reset_voted) begin
       ram_corrected_count     <= '0;
       ram_uncorrectable_count <= '0;

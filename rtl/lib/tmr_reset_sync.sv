@@ -1,6 +1,5 @@
-// Three reset synchronizers, one per register copy, so that an upset in one of
-// them resets only that copy and the voters restore it afterwards. The voted
-// output serves untriplicated logic.
+// Three reset synchronizers and their majority, which resets the whole domain.
+// An upset in one chain is outvoted and resets nothing.
 module tmr_reset_sync #(
   parameter int STAGES = 3
 ) (
@@ -10,12 +9,19 @@ module tmr_reset_sync #(
   output logic       reset_voted
 );
 
-  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_a (.clk, .reset_request, .reset(reset_copy[0]));
-  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_b (.clk, .reset_request, .reset(reset_copy[1]));
-  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_c (.clk, .reset_request, .reset(reset_copy[2]));
+  logic [2:0] chain;
 
-  assign reset_voted = (reset_copy[0] & reset_copy[1]) | (reset_copy[0] & reset_copy[2])
-                     | (reset_copy[1] & reset_copy[2]);
+  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_a (.clk, .reset_request, .reset(chain[0]));
+  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_b (.clk, .reset_request, .reset(chain[1]));
+  (* keep *) tmr_reset_chain #(.STAGES(STAGES)) copy_c (.clk, .reset_request, .reset(chain[2]));
+
+  assign reset_voted = (chain[0] & chain[1]) | (chain[0] & chain[2]) | (chain[1] & chain[2]);
+
+  // The copies of the domain's registers all take the voted reset. nextpnr puts
+  // the eight flip-flops of a logic tile on one set/reset net, so a reset net
+  // per copy would keep the copies of a register out of a shared tile and, on a
+  // full device, leave one of them far from its logic.
+  assign reset_copy = {3{reset_voted}};
 
 `ifdef UPSET_INJECTION
   // upset access for simulation, word c * STAGES + s is stage s of chain c

@@ -471,7 +471,7 @@ module trigger_top
     .mismatch (proc_outer_seen)
   );
 
-  always_ff @(posedge proc_clk) begin
+  always_ff @(posedge proc_clk or posedge proc_reset_voted) begin
     if (proc_reset_voted) begin
       readout_corrected_count     <= '0;
       readout_uncorrectable_count <= '0;

@@ -488,7 +488,7 @@ module tb_proc;
     end
 
   // The correction count is compared in the gap after each frame's reads,
-  // seven cycles after the last one, when the count has taken every reply and
+  // eight cycles after the last one, when the count has taken every reply and
   // the next frame's reads have not started.
   longint last_read_cycle = -100;
   int     count_compared = 0;
@@ -503,7 +503,7 @@ module tb_proc;
       last_read_cycle = -100;
     end else begin
       if (read_enable) last_read_cycle = cycle;
-      if (cycle == last_read_cycle + 7) begin
+      if (cycle == last_read_cycle + 8) begin
         count_compared++;
         count_last_cycle = cycle;
         count_last_ring = expected_corrected;
@@ -1012,11 +1012,12 @@ module tb_proc;
   // A copy upset in cycle c shows in upset_count from cycle c + 7: the flag
   // register, five adder levels and the count. The bench takes a write-back
   // at the falling edge after the edge that writes the word, in cycle n, and
-  // it shows in ram_corrected_count from n + 2 for a lane table (the bank
-  // registers its report) and from n + 1 for the cut RAM.
+  // it shows in ram_corrected_count from n + 3 for a lane table (the bank
+  // registers its report) and from n + 2 for the cut RAM, because the core
+  // registers every correction flag before the sum.
   localparam int COUNT_LATENCY = 7;
-  localparam int TABLE_LATENCY = 2;
-  localparam int RAM_LATENCY = 1;
+  localparam int TABLE_LATENCY = 3;
+  localparam int RAM_LATENCY = 2;
 
   int     upset_target = 0;
   int     upset_seed_value = 1;

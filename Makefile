@@ -34,7 +34,8 @@ pnr: synth
 	for seed in $(SEEDS); do \
 	    $(PYTHON) scripts/stage.py pnr-$$seed --inputs $(BUILD)/synth/trigger_top.json \
 	        constraints/trigger.lpf flow/pnr.sh flow/pnr/tmr_regions.py scripts/tmr_copies.py \
-	        scripts/check_regions.py flow/io/set_bridge_mode.py \
+	        scripts/check_regions.py flow/io/set_bridge_mode.py scripts/routed_timing.py \
+	        scripts/check_hold.py scripts/check_crossings.py flow/crossings.txt \
 	        --outputs $(BUILD)/pnr/seed-$$seed/routed.json -- env SEED=$$seed flow/pnr.sh & \
 	done; wait
 	$(PYTHON) scripts/pnr_summary.py $(BUILD)/pnr $(SEEDS)

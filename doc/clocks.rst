@@ -169,6 +169,160 @@ reach only PLL, CLKDIVF and IOLOGIC inputs, which nextpnr does not time.
 nextpnr-ecp5 0.11.1 printed no hold analysis, so hold is not checked by this
 run. The stand-in core's synchronizers are not the design's crossings.
 
+Crossings
+---------
+
+Every connection from a register or EBR on one clock to a register, EBR or
+IOLOGIC input on another, through logic only, is a crossing. So is an EBR or
+LUT RAM written on one clock and read on another, and a register that drives
+a clock-control block. ``flow/crossings.txt`` lists them, one row per
+destination pattern and pair of clocks, with the method and the bound on the
+latest routed delay (clock-to-out, routing, logic and the destination's
+setup time) and the reason for it. The table below gives each crossing once.
+Where a unit document states no bound, we use one destination cycle for a
+synchronized bit and two destination cycles for a payload that is held still
+and taken after a two-stage handshake.
+
+==================================  ========================  ====================  ===================
+Crossing                            Clocks                    Method                Bound
+==================================  ========================  ====================  ===================
+register bus request flags          ctrl to tick, proc,       ``reg_bridge``,       one destination
+                                    link_l, link_r, eth_tx    ``tmr_sync``          cycle
+register bus address and data       same                      held from the         two destination
+                                                              request               cycles
+register bus acknowledges and       those to ctrl             ``tmr_sync``,         40 ns
+target resets                                                 ``sync_bit``
+register bus answers                those to ctrl             held to the next      80 ns
+                                                              access
+count requests                      ctrl to tick, proc,       ``count_crossing``,   one destination
+                                    link_l, link_r, eth_tx,   ``tmr_sync``          cycle
+                                    eth_rx
+count acknowledges                  those to ctrl             ``tmr_sync``          40 ns
+count hold registers                those to ctrl             held to the next      80 ns
+                                                              request
+PLL locks, output enable, trained   tick, link_l, link_r to   ``sync_bit``          40 ns
+                                    ctrl
+``board_number``                    ctrl to proc              ``tmr_sync``          11.111 ns
+domain reset requests               ctrl to proc, tick,       ``tmr_reset_sync``    40 ns
+                                    link_l, link_r
+scrub step                          ctrl to proc              ``pulse_sync``        11.111 ns
+scrub pass done                     proc to ctrl              ``pulse_sync``        40 ns
+``enable_request``                  ctrl to tick              ``tmr_sync``          25 ns
+frame toggle                        tick to proc, link_l,     ``tmr_sync``          one destination
+                                    link_r, ctrl                                    cycle
+frame number                        tick to proc, link_l,     held for the frame    two destination
+                                    link_r                                          cycles
+accept, reset command               tick to proc              ``pulse_sync``        11.111 ns
+accept frame number                 tick to proc              held to the next      22 ns
+                                                              accept
+event counter clear                 tick to eth_tx            ``pulse_sync``        8 ns
+decision buffer valid flags         proc to tick              written ahead of      150 ns
+                                                              the sample
+decision buffer entries             proc to tick              LUT RAM               no routed path
+ring ``live``                       link_l, link_r to proc    ``tmr_sync``          11.111 ns
+ring slot record                    link_l, link_r to proc    read window           8.333 ns
+ring words                          link_l, link_r to proc    dual-clock EBR        no routed path
+published slot count                proc to eth_tx            6-bit Gray,           8 ns
+                                                              ``tmr_sync``
+discard request                     proc to eth_tx            ``tmr_sync``          8 ns
+readout FIFO words                  proc to eth_tx            dual-clock EBR        no routed path
+freed slot count                    eth_tx to proc            6-bit Gray,           11.1 ns
+                                                              ``tmr_sync``
+correction and mismatch counts      eth_tx to proc            5-bit Gray,           8 ns
+                                                              ``tmr_sync``
+request slot fill flags             eth_rx to ctrl            ``tmr_sync``          40 ns
+request slot taken flags            ctrl to eth_rx            ``tmr_sync``          8 ns
+reply slot ready flags              ctrl to eth_tx            ``tmr_sync``          8 ns
+reply slot sent flags               eth_tx to ctrl            ``tmr_sync``          40 ns
+request and reply buffers           eth_rx to ctrl, ctrl to   dual-clock EBR        no routed path
+                                    eth_tx
+MAC and IPv4 address bytes          eth_tx to eth_rx          quasi-static          8 ns
+corrected, uncorrectable pulses     ctrl to eth_tx            ``pulse_sync``        8 ns
+edge clock stop, CLKDIVF and        ctrl to edge and link     changed while the     320 ns
+IDDRX2F resets                      clocks                    edge clocks stop
+==================================  ========================  ====================  ===================
+
+``scripts/check_crossings.py`` finds every crossing in the routed design and
+fails when one matches no row, when a row matches nothing, when the bound is
+exceeded, or when the first flip-flop of a synchronized crossing is not an
+``async_reg`` stage whose output goes only to further stages (for a reset,
+when the flip-flop is not an ``async_reg`` stage reached on its reset input).
+The dropped-request pulse of the Ethernet unit has no load in the integrated
+design, so synthesis removes its ``pulse_sync`` and the list has no row for
+it. Signals that start at a pin or at a PLL's lock output are not register
+crossings and are not in the list.
+
+Every domain reset request is a ctrl register, so it is held for a ctrl
+cycle or more, and every copy takes the voted reset of its domain, so chains
+released on neighbouring edges are outvoted. The reset rows are therefore
+bounded by one ctrl cycle. Synthesis can name the last flip-flop of a reset
+chain after the net it drives, so the check also accepts a flip-flop reached
+on its reset whose data input comes straight from an ``async_reg`` stage on
+the same clock.
+
+On the four seeds of run 16 (runs/pnr-full.md) every crossing was listed,
+synchronized as listed and within its bound. The crossings with the least
+margin were these (latest delay in ns):
+
+============================================  ======  ======  ======  ======  ======
+Crossing                                      Bound   Seed 1  Seed 2  Seed 3  Seed 4
+============================================  ======  ======  ======  ======  ======
+frame toggle, tick to link_l                  8.333   4.93    5.37    6.11    5.33
+ring slot record, link_r to proc              8.333   6.09    5.61    5.81    5.66
+ring slot record, link_l to proc              8.333   5.94    5.36    5.54    5.45
+MAC address bytes, eth_tx to eth_rx           8.000   3.84    3.88    4.21    3.93
+register bus payload, ctrl to link_l          16.667  7.44    7.48    7.56    7.35
+============================================  ======  ======  ======  ======  ======
+
+On run 15, before the reset rows had their present bound, the reset request
+reached the left link synchronizers of seed 3 after 9.50 ns.
+
+Hold
+----
+
+nextpnr-ecp5 0.11.1 does no hold analysis, so ``scripts/check_hold.py`` does
+it on the routed design. ``scripts/routed_timing.py`` loads the routed JSON
+back into nextpnr with packing, placement and routing switched off, checks
+that every sink is reached by its net's routing, and has nextpnr write an SDF
+file. That file carries nextpnr's own figures for every cell arc, every
+clock-to-out, setup and hold time and every routed connection. For each
+register input the check takes the earliest arrival from a register on the
+same clock (minimum clock-to-out, routing and logic) and subtracts the
+largest hold time. It fails on a negative slack and on anything it cannot
+time, such as an unrouted sink, a register input without timing data or a
+combinational loop.
+
+A reloaded design loses one packing detail. nextpnr picks the carry arcs of a
+CCU2 half from a packer field that the routed JSON does not keep, so the SDF
+gives the upper half (LUT ``K1``) the lower half's carry-in arcs.
+``routed_timing.py`` puts back the upper half's arcs (carry-in to carry-out
+0, carry-in to F the Trellis ``FCI`` to ``F1`` delay less ``FCI`` to
+``FCO``), as nextpnr builds them. With ``--log`` it then compares the worst
+setup path of every clock and every pair of clocks with the last report in
+nextpnr's log. On each of the four seeds of run 15 all 29 figures agreed to
+the printed precision.
+
+The ECP5 timing data does distinguish minimum from maximum delays. The
+Trellis database gives each pip class and cell arc a minimum, typical and
+maximum figure for the speed grade, and nextpnr keeps the minimum and the
+maximum. A flip-flop's clock-to-out is 0.329 to 0.395 ns and its hold time on
+M is 0.196 to 0.231 ns, for example. We do not know which process, voltage
+and temperature corners these figures stand for, so the minimum is not a
+proven fast-corner delay. nextpnr gives the global clock network no delay
+(every clock pin's connection in the SDF is 0), so the routed design shows no
+clock skew. We assume none, because we have no skew figure for the primary
+clock tree, and ``--skew`` adds a margin (0 by default) to every hold
+requirement. Jitter, the phase of related PLL outputs, pads and the paths
+inside IOLOGIC, EBRs and LUT RAM are not modeled. Crossings are not
+hold-checked.
+
+On all four seeds of run 16 the worst hold slack is 0.359 ns on every clock
+(a register straight into the M input of the next), so a skew above 0.359 ns
+would fail. On run 15 it was 0.317 ns on proc (a register straight into an
+EBR address). The figures are the same on every seed because every
+placement has such direct neighbours. eth_tx90 clocks only the transmit clock's output register,
+whose data are constants, so it has no path to check.
+
 Open items
 ----------
 

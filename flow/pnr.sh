@@ -42,4 +42,16 @@ ecppack --input "$OUT/${TOP}_bridge.config" --bit "$OUT/$TOP.bit" || status=1
 # copies on the routed design
 python3 scripts/check_regions.py "$OUT/routed.json" "$OUT/copies.json" > "$OUT/regions.txt" || status=1
 tail -n 1 "$OUT/regions.txt"
+
+# Hold and clock crossings. The first call extracts the routed delays into
+# $OUT/timing, which the others reuse, so they run one after another.
+python3 scripts/check_hold.py "$OUT/routed.json" --work "$OUT/timing" --report "$OUT/hold.txt" \
+    --clock proc_clk --clock link_clk_left --clock link_clk_right --clock tick_clk \
+    --clock osc_clk --clock eth_tx_clk --clock rgmii_rxc > /dev/null || status=1
+tail -n 1 "$OUT/hold.txt"
+python3 scripts/check_crossings.py "$OUT/routed.json" --work "$OUT/timing" --list flow/crossings.txt \
+    --report "$OUT/crossings.txt" > /dev/null || status=1
+tail -n 1 "$OUT/crossings.txt"
+python3 scripts/routed_timing.py "$OUT/routed.json" --work "$OUT/timing" --log "$OUT/nextpnr.log" \
+    > "$OUT/timing.txt" || status=1
 exit ${status:-0}

@@ -415,6 +415,75 @@ routing).
 The region check fails on every seed, as it must without the constraints
 (7,115 to 7,180 of 9,711 copy flip-flops outside their stripes).
 
+## Run 16: one reset net per domain
+
+The routed run 15 showed why one copy of so many registers sat far from its
+logic. nextpnr puts the eight flip-flops of a logic tile on one clock and one
+set/reset net (every tile of every seed has exactly one of each), and each
+copy took the reset of its own synchronizer chain, so the copies of a register
+could never share a tile. With 142 set/reset nets and 10,137 of the device's
+tiles holding flip-flops, the legaliser put the odd copy wherever a tile with
+its reset was free: on seed 3 one copy of the left link side's upset counter
+sat at (72,87) while every cell it connects to was at (113,36).
+`tmr_reset_sync` now drives all three copy resets from the vote of its three
+chains (commit dd7c6cf), and the proc core registers its RAM correction
+flags before their sum (the cut store's scrub flag was the worst proc path of
+seeds 1 to 3).
+
+The tree synthesized to 46,200 LUT4, 5,688 CCU2C and 48,115 flip-flops, with
+3,301 copy groups of three flip-flops. The four seeds ran side by side with
+`TMR_REGIONS=0`, each in 35 to 37 minutes. Legalisation now adds 61,000 to
+65,000 to the global placement's wirelength instead of 119,000 to 136,000,
+and the refinement ends at 397,107 to 415,980 against 450,397 to 478,363 in
+run 15. Figures in MHz:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Run 15, best |
+|---|---|---|---|---|---|---|
+| link_clk_left | 120 | 128.0 | 121.5 | 128.4 | 120.3 | 123.7 |
+| link_clk_right | 120 | 138.6 | 139.9 | 128.1 | 135.7 | 111.0 |
+| proc_clk | 90 | 94.9 | 92.2 | 95.0 | 79.8 | 96.6 |
+| eth_tx_clk | 125 | 136.3 | 140.0 | 145.7 | 131.1 | 156.0 |
+| rgmii_rxc (eth_rx) | 125 | 162.9 | 174.4 | 166.2 | 185.7 | 176.8 |
+| tick_clk | 40 | 145.2 | 148.3 | 149.1 | 149.0 | 132.2 |
+| osc_clk (ctrl) | 25 | 76.5 | 76.9 | 74.5 | 76.4 | 78.9 |
+
+Seeds 1, 2 and 3 meet every clock, and seed 4 misses proc_clk. The worst
+link paths are now the link state machine's timer next-state logic, about
+ten LUT levels with 5.2 to 6.2 ns of routing, all inside one link unit. The
+worst proc path on seeds 1, 2 and 4 starts at the frame register's lane-bus
+valid flag, which fans out to the bus logic of all four lanes:
+
+    Info:    routing  1.82  2.22 Net processing.lane_bus_valid (91,40) -> (91,69)
+    Info:    routing  3.05  5.45 Net processing.g_lane[0].lane_unit.bus_start (91,69) -> (37,80)
+    Info:      setup  0.00 12.53 Source processing.g_lane[2].lane_unit.g_associate[0].associate_unit.expected_inverse_TRELLIS_FF_Q_6.DI
+    Info: 2.02 ns logic, 10.51 ns routing
+
+On seed 3 it runs from the readout unit's ring epoch, used by every tag and
+codeword of the latency ring, across the device into the decision word's
+encoder (4.0 ns on one leg).
+
+The hold check (`scripts/check_hold.py`) passes on every seed with a worst
+slack of 0.359 ns, with nextpnr's minimum delays and no clock skew assumed.
+The crossing check (`scripts/check_crossings.py`) first failed on every seed:
+the last flip-flop of each reset chain was named after the net it drives, so
+its output no longer carried the `async_reg` net, and the check took it for
+an ordinary register on the reset request. The check now also accepts a
+flip-flop reached on its reset whose data input comes straight from an
+`async_reg` stage on the same clock, and the reset rows' bound is one ctrl
+cycle, since every copy takes the voted reset and chains released on
+neighbouring edges are outvoted. It then passed on every seed. The least
+margins were the frame toggle from tick into the left link clock (6.11 ns
+against 8.33 ns) and the ring slot records into proc (6.09 ns against
+8.33 ns).
+
+A fifth run with the region constraints (seed 1, `TMR_REGIONS=1`) passed
+legalisation (wirelength 413,731) but its annealing refinement was still in
+its first iteration 35 minutes later and was stopped. One reset net per
+domain does not cure the stall of run 14.
+
+The lane-bus flags are now duplicated per lane and the readout epoch is
+registered once per user (run 17).
+
 ## Placement picture
 
 `runs/placement.png` shows the routed whole design of run 13, seed 6, drawn

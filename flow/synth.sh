@@ -13,6 +13,7 @@ mkdir -p "$OUT"
 # KEEP_COPIES=0 lets synthesis merge the copies, for diagnostic runs only: such
 # a netlist does not meet the protection rules.
 KEEP_TMR="setattr -set keep 1 t:\$*dff* */*copy_?.* %i; setattr -set keep 1 t:\$*dff* */*sync_?.* %i; setattr -set keep 1 w:*copy_?.state"
+KEEP_FANOUT="setattr -set keep 1 t:\$*dff* */*fanout_copy* %i"
 [ "${KEEP_COPIES:-1}" = 1 ] || KEEP_TMR=""
 
 for source in $SOURCES; do
@@ -32,13 +33,15 @@ MIN_CONTROL=${MIN_CONTROL:-8}
 # mapping, so they cost no logic. read_slang flattens the design, so the copies
 # of a triplicated register or synchronizer would be merged by opt_merge; the
 # keep attribute on their flip-flops (named by the copy_a/b/c and sync_a/b/c
-# instances) holds them apart.
+# instances) holds them apart. Registers duplicated to cut a fan-out across the
+# device are named fanout_copy and kept the same way.
 yosys -q -l "$OUT/synth.log" -p "
     read_verilog -lib +/lattice/cells_sim_ecp5.v
     read_slang $LATTICE/cells_bb_ecp5.v $SOURCES --top $TOP -DSYNTHESIS
     hierarchy -check -top $TOP
     chformal -remove
     $KEEP_TMR
+    $KEEP_FANOUT
     tee -q -o $OUT/kept.txt select -count a:keep t:\$*dff* %i
     synth_ecp5 -nowidelut -top $TOP -run :map_ffs
     dfflegalize $FF_CELLS -mince $MIN_CONTROL -minsrst $MIN_CONTROL

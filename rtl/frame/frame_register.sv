@@ -39,8 +39,8 @@ module frame_register
   output logic [3:0]  seed_slot [N_ENGINES],
 
   // lane buses
-  output logic        lane_bus_valid,
-  output logic        lane_bus_first,
+  output logic [N_LANES-1:0] lane_bus_valid,
+  output logic [N_LANES-1:0] lane_bus_first,
   output bus_word_t   lane_bus_a10,
   output bus_word_t   lane_bus_a7
 );
@@ -242,15 +242,29 @@ module frame_register
   logic [LANE_BUS_DELAY-1:0] lane_valid_pipe;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      lane_valid_pipe <= '0;
-      lane_bus_valid  <= 1'b0;
-      lane_bus_first  <= 1'b0;
-    end else begin
-      lane_valid_pipe <= {lane_valid_pipe[LANE_BUS_DELAY-2:0], running};
-      lane_bus_valid  <= lane_valid_pipe[LANE_BUS_DELAY-1];
-      lane_bus_first  <= lane_valid_pipe[LANE_BUS_DELAY-1] && now.lane_first;
+    if (reset) lane_valid_pipe <= '0;
+    else       lane_valid_pipe <= {lane_valid_pipe[LANE_BUS_DELAY-2:0], running};
+  end
+
+  // Every lane gets its own valid and first flags. A shared pair fanned out
+  // across the device to all four lanes' bus logic and was the worst proc path
+  // of one seed. flow/synth.sh keeps the fanout_copy flip-flops apart.
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane_flags
+    logic fanout_copy_valid;
+    logic fanout_copy_first;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        fanout_copy_valid <= 1'b0;
+        fanout_copy_first <= 1'b0;
+      end else begin
+        fanout_copy_valid <= lane_valid_pipe[LANE_BUS_DELAY-1];
+        fanout_copy_first <= lane_valid_pipe[LANE_BUS_DELAY-1] && now.lane_first;
+      end
     end
+
+    assign lane_bus_valid[lane] = fanout_copy_valid;
+    assign lane_bus_first[lane] = fanout_copy_first;
   end
 
   if (HOLD < 0 || HOLD > 9) begin : delay_check

@@ -168,8 +168,8 @@ module proc_core
   bus_word_t  bus_a7;
   segment_t   seed [N_ENGINES];
   logic [3:0] seed_slot [N_ENGINES];
-  logic       lane_bus_valid;
-  logic       lane_bus_first;
+  logic [N_LANES-1:0] lane_bus_valid;
+  logic [N_LANES-1:0] lane_bus_first;
   bus_word_t  lane_bus_a10;
   bus_word_t  lane_bus_a7;
 
@@ -232,8 +232,8 @@ module proc_core
       .peak_a10            (peak[lane_index]),
       .peak_a7_valid       (peak_valid[lane_index + 4]),
       .peak_a7             (peak[lane_index + 4]),
-      .lane_bus_valid      (lane_bus_valid),
-      .lane_bus_first      (lane_bus_first),
+      .lane_bus_valid      (lane_bus_valid[lane_index]),
+      .lane_bus_first      (lane_bus_first[lane_index]),
       .lane_bus_a10        (lane_bus_a10),
       .lane_bus_a7         (lane_bus_a7),
       .track_valid         (track_valid[lane_index]),

@@ -211,6 +211,22 @@ module readout_unit
 
   assign epoch = epoch_state.epoch;
 
+  // Each user of the epoch takes its own registered copy, because the voted
+  // value fanned out across the readout unit was the worst proc path of one
+  // seed. The epoch changes only when a proc reset ends, long before the first
+  // ring write, and an upset in a copy lasts one cycle.
+  logic [3:0] fanout_copy_epoch_tag;
+  logic       fanout_copy_epoch_track;
+  logic [3:0] fanout_copy_epoch_decision;
+  logic [3:0] fanout_copy_epoch_match;
+
+  always_ff @(posedge clk_proc) begin
+    fanout_copy_epoch_tag      <= epoch;
+    fanout_copy_epoch_track    <= epoch[0];
+    fanout_copy_epoch_decision <= epoch;
+    fanout_copy_epoch_match    <= epoch;
+  end
+
   // segment words and entry tag
   logic [2:0][63:0] segment_word;
 
@@ -259,8 +275,9 @@ module readout_unit
 
   assign tag_write = segment_valid && (segment_index == '0 || segment_index == LAST_SEGMENT);
   assign tag_word  = segment_index == '0
-                   ? {1'b0, epoch, 41'd0, segment_link_good, segment_frame}
-                   : {entry_complete, epoch, 41'd0, sequence_links & segment_link_good, segment_frame};
+                   ? {1'b0, fanout_copy_epoch_tag, 41'd0, segment_link_good, segment_frame}
+                   : {entry_complete, fanout_copy_epoch_tag, 41'd0, sequence_links & segment_link_good,
+                      segment_frame};
 
   // track records, tagged in their seven zero bits
   // An invalid track arrives as a zero record without its seed slot, so its
@@ -314,8 +331,8 @@ module readout_unit
 
   always_comb
     for (int lane = 0; lane < N_LANES; lane++)
-      track_record[lane] = track[lane].valid ? {track[lane][63:7], epoch[0], track_frame[11:6]}
-                                             : {57'd0, epoch[0], track_frame[11:6]};
+      track_record[lane] = track[lane].valid ? {track[lane][63:7], fanout_copy_epoch_track, track_frame[11:6]}
+                                             : {57'd0, fanout_copy_epoch_track, track_frame[11:6]};
 
   // decision word, written into bank 3 when lane 3 leaves its port free
   logic [11:0] pending_frame;
@@ -373,7 +390,7 @@ module readout_unit
   end
 
   secded_encode #(.DATA_WIDTH(64)) decision_encode (
-    .data({1'b1, epoch, 39'd0, pending_decision, pending_frame}), .codeword(decision_code)
+    .data({1'b1, fanout_copy_epoch_decision, 39'd0, pending_decision, pending_frame}), .codeword(decision_code)
   );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_ring
@@ -620,8 +637,9 @@ module readout_unit
   assign result_segment  = result_valid && result_step >= FIRST_SEGMENT_STEP && result_step < FIRST_TRACK_STEP;
   assign result_track    = result_valid && result_step >= FIRST_TRACK_STEP && result_step < RECHECK_STEP;
   assign result_recheck  = result_valid && result_step == RECHECK_STEP;
-  assign frame_matches   = result_data[63] && result_data[62:59] == epoch && result_data[11:0] == event_frame;
-  assign track_matches   = result_data[6:0] == {epoch[0], event_frame[11:6]};
+  assign frame_matches   = result_data[63] && result_data[62:59] == fanout_copy_epoch_match
+                           && result_data[11:0] == event_frame;
+  assign track_matches   = result_data[6:0] == {fanout_copy_epoch_match[0], event_frame[11:6]};
 
   always_ff @(posedge clk_proc)
     if (dequeue) begin

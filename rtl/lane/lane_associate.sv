@@ -49,10 +49,13 @@ module lane_associate
   localparam int RESULT_LAG = 5;
   localparam int CHAIN = SLOTS + RESULT_LAG;
 
+  // The lookup fills a constant table and indexes it, so synthesis sees no
+  // priority chain.
   function automatic logic [MAGNITUDE_BITS-1:0] window_at(logic [3:0] slot);
-    for (int k = 0; k < SLOTS; k++)
-      if (int'(slot) == k) return MAGNITUDE_BITS'(ASSOC_WINDOW[SEED_TYPE][superlayer_at(SEED_TYPE, k)]);
-    return '0;
+    logic [15:0][MAGNITUDE_BITS-1:0] windows;
+    windows = '0;
+    for (int k = 0; k < SLOTS; k++) windows[k] = MAGNITUDE_BITS'(ASSOC_WINDOW[SEED_TYPE][superlayer_at(SEED_TYPE, k)]);
+    return windows[slot];
   endfunction
 
   // A difference beyond the magnitude range is marked outside and never wins

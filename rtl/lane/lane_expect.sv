@@ -63,35 +63,43 @@ module lane_expect
   endfunction
 
   // a slot reads its EXPA word unless the slot before read it
+  // Slot lookups fill a constant table and index it. A loop with an early
+  // return would become a priority chain, which synthesis folds one level per
+  // pass.
   function automatic logic reads_expa(int seed_type, logic [3:0] step);
+    logic [15:0] flags;
+    flags = '0;
     for (int k = 0; k < SLOTS; k++)
-      if (int'(step) == k)
-        return k == 0 || superlayer_at(seed_type, k) / 2 != superlayer_at(seed_type, k - 1) / 2;
-    return 1'b0;
+      flags[k] = k == 0 || superlayer_at(seed_type, k) / 2 != superlayer_at(seed_type, k - 1) / 2;
+    return flags[step];
   endfunction
 
   function automatic logic [2:0] expa_word(int seed_type, logic [3:0] step);
-    for (int k = 0; k < SLOTS; k++)
-      if (int'(step) == k) return 3'(superlayer_at(seed_type, k) / 2);
-    return '0;
+    logic [15:0][2:0] words;
+    words = '0;
+    for (int k = 0; k < SLOTS; k++) words[k] = 3'(superlayer_at(seed_type, k) / 2);
+    return words[step];
   endfunction
 
   function automatic logic upper_field(int seed_type, logic [3:0] slot);
-    for (int k = 0; k < SLOTS; k++)
-      if (int'(slot) == k) return superlayer_at(seed_type, k) % 2 == 1;
-    return 1'b0;
+    logic [15:0] flags;
+    flags = '0;
+    for (int k = 0; k < SLOTS; k++) flags[k] = superlayer_at(seed_type, k) % 2 == 1;
+    return flags[slot];
   endfunction
 
   function automatic logic stereo_slot(int seed_type, logic [3:0] slot);
-    for (int k = 0; k < SLOTS; k++)
-      if (int'(slot) == k) return is_stereo(superlayer_at(seed_type, k));
-    return 1'b0;
+    logic [15:0] flags;
+    flags = '0;
+    for (int k = 0; k < SLOTS; k++) flags[k] = is_stereo(superlayer_at(seed_type, k));
+    return flags[slot];
   endfunction
 
   function automatic logic second_of_pair(int seed_type, logic [3:0] slot);
-    for (int k = 0; k < SLOTS; k++)
-      if (int'(slot) == k) return is_second_of_pair(superlayer_at(seed_type, k));
-    return 1'b0;
+    logic [15:0] flags;
+    flags = '0;
+    for (int k = 0; k < SLOTS; k++) flags[k] = is_second_of_pair(superlayer_at(seed_type, k));
+    return flags[slot];
   endfunction
 
   // sequence

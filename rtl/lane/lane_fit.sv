@@ -86,16 +86,20 @@ module lane_fit
     return value[11:0];
   endfunction
 
+  // Lookups fill a constant table and index it. A loop with an early return
+  // would become a priority chain, which synthesis folds one level per pass.
   function automatic logic signed [11:0] curvature_code_of(logic [5:0] half_bin);
-    for (int c = 0; c < N_HALF_CURV; c++)
-      if (int'(half_bin) == c) return KHYP[c];
-    return '0;
+    logic [63:0][11:0] codes;
+    codes = '0;
+    for (int c = 0; c < N_HALF_CURV; c++) codes[c] = KHYP[c];
+    return codes[half_bin];
   endfunction
 
   function automatic logic signed [11:0] dip_code_of(logic [4:0] half_bin);
-    for (int d = 0; d < N_HALF_DIP; d++)
-      if (int'(half_bin) == d) return TDIP[d];
-    return '0;
+    logic [31:0][11:0] codes;
+    codes = '0;
+    for (int d = 0; d < N_HALF_DIP; d++) codes[d] = TDIP[d];
+    return codes[half_bin];
   endfunction
 
   function automatic logic [1:0] z0_error_of(logic [5:0] stereo_mask);

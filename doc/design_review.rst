@@ -128,7 +128,8 @@ A row whose test does not exist yet says so.
        buffer words and no master copies.
      - Full synthesis utilization against the bottom-up budget.
      - Run: the whole design needs 74 % of the logic cells and 57 % of
-       the flip-flops and places and routes (runs/pnr-full.md, run 13).
+       the flip-flops and places and routes (runs/pnr-full.md, runs 13
+       and 16).
        The lanes, link units and MAC stay 1.4 to 2.1 times their estimates
        (doc/budget.rst).
    * - 11
@@ -194,13 +195,15 @@ A row whose test does not exist yet says so.
      - One upset in the last flip-flop of a domain's reset synchronizer
        clears all three copies of every state machine in the domain at once.
      - Serious
-     - Copies A, B and C take their resets from three separate synchronizers,
-       so one upset resets one copy and the voters restore it. Untriplicated
-       logic takes the vote of the three.
+     - Each domain has three synchronizers, and their vote resets every copy
+       and the untriplicated logic, so one upset in any synchronizer
+       flip-flop resets nothing. A first fix gave each copy its own
+       synchronizer, but nextpnr puts all flip-flops of a logic tile on one
+       set/reset net, so the copies of a register could never share a tile
+       (runs/pnr-full.md, run 16).
      - Injection into the synchronizer flip-flops in the injection bench.
-     - The per-copy synchronizers are built and used by every triplicated
-       register. Injection into the synchronizer flip-flops has not been
-       run.
+     - Built and used by every triplicated register. Injection into the
+       synchronizer flip-flops has not been run.
    * - 19
      - With the reference off for hours, PLL domains have no clock, so
        triplicated configuration and tables are never corrected and upsets

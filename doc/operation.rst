@@ -117,9 +117,9 @@ Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously. Triplicated registers take their copies' resets from three
-separate synchronizers, so an upset in one synchronizer resets one copy and
-the voters restore it. Untriplicated logic takes the majority of the three.
+synchronously through three synchronizers. Their majority resets the
+triplicated registers and the untriplicated logic alike, so an upset in one
+synchronizer resets nothing.
 
 =========  ==========================  ===========================  ==========================
 Domain     Reset clears                Reset keeps                  Ports meanwhile

@@ -63,7 +63,8 @@ Link receiver             the shared training and probe state, the
 Finder engines            the 35 control bits of the pass and scan
                           pipeline
 Proc sequencer            frame cycle, frame number, alignment, the
-                          boundary detector and reload pipeline
+                          boundary detector and reload pipeline, the
+                          realignment hold count and hold flag
 Lanes                     peak, lane-bus and fit step counters, the
                           state of the lane's one shared scrub agent
 Decision unit             frame collection state, scrub agent address

@@ -98,12 +98,13 @@ module proc_core
 
   // A realignment moves the schedule under the frames in flight, so the
   // datapath is held in reset for four cycles and drops them, as it does after
-  // a reset. Each copy of the datapath reset has its own hold flip-flop, so an
-  // upset in one of them resets one copy only.
+  // a reset. The hold flag is triplicated, because one plain flip-flop here
+  // would drop every frame in flight on a single upset.
   logic [2:0] hold_count;
   logic [2:0] hold_next;
   logic       hold_mismatch;
-  logic [2:0] hold_copy;
+  logic       hold_active;
+  logic       hold_flag_mismatch;
   logic [2:0] datapath_reset;
   logic       datapath_reset_voted;
 
@@ -118,9 +119,16 @@ module proc_core
     .mismatch     (hold_mismatch)
   );
 
-  always_ff @(posedge clk) hold_copy <= {3{hold_next != 3'd0}};
+  tmr_reg #(.WIDTH(1)) hold_flag (
+    .clk          (clk),
+    .reset        (reset),
+    .write_enable (1'b1),
+    .write_data   (hold_next != 3'd0),
+    .value        (hold_active),
+    .mismatch     (hold_flag_mismatch)
+  );
 
-  assign datapath_reset       = reset | hold_copy;
+  assign datapath_reset       = reset | {3{hold_active}};
   assign datapath_reset_voted = (datapath_reset[0] & datapath_reset[1])
                               | (datapath_reset[0] & datapath_reset[2])
                               | (datapath_reset[1] & datapath_reset[2]);
@@ -365,7 +373,7 @@ module proc_core
   // upset and correction counts
   // The counter's own flag is one of its inputs, so an upset in its copies
   // is counted too.
-  localparam int FLAGS = 1 + 8 + 1 + N_ENGINES * 35 + N_LANES * 10 + 3;
+  localparam int FLAGS = 1 + 8 + 2 + N_ENGINES * 35 + N_LANES * 10 + 3;
 
   logic upset_seen;
 
@@ -373,8 +381,8 @@ module proc_core
     .clk      (clk),
     .reset    (reset),
     .clear    (1'b0),
-    .flags    ({upset_seen, sequencer_mismatch, hold_mismatch, engine_mismatch, lane_mismatch,
-                decision_mismatch}),
+    .flags    ({upset_seen, sequencer_mismatch, hold_mismatch, hold_flag_mismatch, engine_mismatch,
+                lane_mismatch, decision_mismatch}),
     .count    (upset_count),
     .mismatch (upset_seen)
   );

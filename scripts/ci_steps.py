@@ -33,6 +33,7 @@ STEPS = [
     ("readout-bench", "make -C tb/readout run", ()),
     ("eth-bench", "make -C tb/eth run", ()),
     ("registers-bench", "make -C tb/registers run", ()),
+    ("spy-bench", "make -C tb/spy run self-test", ()),
     ("four-state", "make -C tb/fourstate run", ()),
     ("top-bench-decisions", "python3 scripts/check_top_log.py build/ci/top-bench.log", ("top-bench",)),
     ("tmr-check", "python3 scripts/check_tmr.py --quiet build/synth/trigger_top.json", ("synth-pack",)),

@@ -164,22 +164,27 @@ cut_uncorrectable          in     1      from ``host_uncorrectable``
 mismatch                   out    8      mismatch flags: 0 mask, 6-1 counters, 7 access state
 =========================  =====  =====  ====================================================
 
-``link_registers``, link domain of one side (no clock, the answer is
-combinational):
+``link_registers``, link domain of one side. The answer comes one cycle after
+the request, with the status and read data registered, so that the read
+multiplexer next to the link units and the bridge's answer register need not
+lie together:
 
 =========================  =====  =====  ====================================================
 Port                       Dir    Width  Function
 =========================  =====  =====  ====================================================
+clk                        in     1      link clock of the side
+reset                      in     3      domain reset copies of the side
 request                    in     1      one-cycle request from the bridge
 address                    in     5      link of the side (bits 4-3) and register (2-0)
-done                       out    1      the access is answered in this cycle
+done                       out    1      the access is answered in this cycle, one cycle
+                                         after ``request``
 status                     out    3      status of the answer
 read_data                  out    32     read data
 trained                    in     3      ``trained`` of each link unit
 retrain_count              in     3x8    ``retrain_count`` of each link unit
 bad_frames                 in     3x16   ``bad_frames`` of each link unit
 taps                       in     3x4x7  ``taps`` of each link unit, pair 0 in bits 6-0
-mismatch                   out    1      mismatch flag, always low (the block has no state)
+mismatch                   out    1      mismatch flag of the triplicated done flag
 =========================  =====  =====  ====================================================
 
 Host port added to ``decision_unit`` (proc domain):
@@ -434,7 +439,9 @@ one wrong reply or one wrong count, never a wrong decision:
   wrong step of up to 255),
 * the synchronizers of the status bits.
 
-``link_registers`` has no state, so its ``mismatch`` output is always low.
+``link_registers`` holds its answer in plain registers, which an upset can
+spoil for one access, and its done flag in a ``tmr_reg``, because a lost done
+would leave the bridge waiting until the next link reset.
 
 Status
 ------

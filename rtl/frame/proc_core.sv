@@ -360,12 +360,32 @@ module proc_core
 
   // latency ring taps
   // The frame copy ends inside the frame it starts in, so the bus frame
-  // number plus one names the frame being copied in every copy cycle.
+  // number plus one names the frame being copied in every copy cycle. It is
+  // registered, because the readout unit's tag encoder sits across the device
+  // from the sequencer. The frame number changes only at a frame boundary,
+  // outside the copy, or when the sequencer reloads it from the tick domain,
+  // which mixes two numbers into that frame's entry with or without the
+  // register.
+  logic [11:0] segment_frame_held;
+
+  always_ff @(posedge clk) segment_frame_held <= frame_number + 12'd1;
+
   assign segment_valid     = copy_valid;
   assign segment_index     = copy_superlayer;
-  assign segment_frame     = frame_number + 12'd1;
+  assign segment_frame     = segment_frame_held;
   assign segments          = read_segments;
   assign segment_link_good = read_slot_good & ~link_mask_force;
+
+`ifndef SYNTHESIS
+  logic [11:0] frame_number_before;
+
+  always @(posedge clk) begin
+    if (!datapath_reset_voted && copy_valid && frame_number == frame_number_before)
+      assert (segment_frame_held == frame_number + 12'd1)
+        else $error("segment frame register lags the frame number in a copy cycle");
+    frame_number_before <= frame_number;
+  end
+`endif
   assign lane_track_valid  = track_valid;
   assign lane_track        = track;
   assign track_frame       = delivery_frame;

@@ -507,6 +507,8 @@ module trigger_top
     );
 
     link_registers targets (
+      .clk           (side_clk),
+      .reset         (link_side_reset[side]),
       .request       (link_side_request[side]),
       .address       (link_side_address[side]),
       .done          (link_side_done[side]),

@@ -175,6 +175,8 @@ module tb_registers;
   logic               right_link_mismatch;
 
   link_registers left_target (
+    .clk           (clk_link_left),
+    .reset         ({3{link_left_reset}}),
     .request       (link_left_request),
     .address       (link_left_address),
     .done          (link_left_done),
@@ -188,6 +190,8 @@ module tb_registers;
   );
 
   link_registers right_target (
+    .clk           (clk_link_right),
+    .reset         ({3{link_right_reset}}),
     .request       (link_right_request),
     .address       (link_right_address),
     .done          (link_right_done),

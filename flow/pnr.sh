@@ -13,8 +13,9 @@ mkdir -p "$OUT"
 
 # TMR_REGIONS=0 leaves the copies unconstrained. The region check after
 # routing then fails, and the run is recorded as not meeting the region rule.
-# With the regions on, nextpnr 0.11.1's annealing refinement runs about 30
-# times slower (runs/pnr-full.md, run 14).
+# With the regions on, every flip-flop that moves alone is kept off the copy
+# sites, so the whole design places, but its clocks fall far below their
+# targets (runs/pnr-full.md, run 18).
 python3 scripts/tmr_copies.py "$NETLIST" --out "$OUT/copies.json"
 PRE_PLACE=""
 if [ "${TMR_REGIONS:-1}" = 1 ]; then

@@ -21,12 +21,15 @@ DROP ?=
 PROC_RESET ?=
 REF_STOP ?=
 
-# planted link faults (frame:link with a bad CRC, link:first:last dropped)
-HOOK_EVENTS ?= 1800
+# Planted link faults (frame:link with a bad CRC, link:first:last dropped).
+# A dropped link may stay masked for one training of 570 us (2,850 frames)
+# after its drop, and the run goes on for 200 frames after that.
+HOOK_EVENTS ?= 3200
 HOOK_CRC ?= 20:1,41:3,88:5
 HOOK_DROP ?= 4:120:150
 BAD_MASK_EVENTS ?= 100
 BAD_MASK ?= 30:2
+BAD_CRC ?= 30:2
 
 # drift rates of the stress step, ps/us for the fastest link
 SWEEP_DRIFTS ?= 0.2 0.4 0.8 3.2
@@ -63,8 +66,8 @@ TOP_SOURCES := $(BUILD)/top/sources
 SHELL_SIM := $(BUILD)/shell/Vtb_top
 ORACLE_SIM := $(BUILD)/oracle/Vtb_top
 
-.PHONY: run long occupancy hooks bad-mask ci drift-sweep shell shell-bad checker bad-input bad-latency \
-        self-test stimulus simulate build-top build-shell build-oracle clean FORCE
+.PHONY: run long occupancy hooks bad-mask bad-count bad-probe-mask ci drift-sweep shell shell-bad checker bad-input \
+        bad-latency self-test stimulus simulate build-top build-shell build-oracle clean FORCE
 
 # CI run on the integrated top
 run: build-top
@@ -83,13 +86,16 @@ ci:
 	test $$failures -eq 0
 
 # Single CRC errors and a dropped link, each expected masked for exactly its
-# frames, then a wrong expected mask that the bench must report.
+# frames, then a wrong expected mask, a wrong bad-frame count and wrong bits
+# for the frames that failed probes cost, all of which the bench must report.
 hooks: build-top
 	$(MAKE) --no-print-directory stimulus NAME=hooks EVENTS_NOW=$(HOOK_EVENTS) PREAMBLE_NOW=$(PREAMBLE) \
 	  MASK_LINKS=$(HOOK_CRC) DROP=$(HOOK_DROP)
 	@failures=0; \
 	$(MAKE) --no-print-directory simulate SIM=$(TOP_SIM) NAME=hooks || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory bad-mask || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory bad-count || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory bad-probe-mask || failures=$$((failures + 1)); \
 	echo "top bench hooks: $$failures step(s) failed"; \
 	test $$failures -eq 0
 
@@ -106,6 +112,42 @@ bad-mask: build-top
 	  echo "bad-mask: wrong expected mask of frame $$frame reported alone, exit status $$status"; \
 	else \
 	  echo "bad-mask: wrong expected mask not reported alone (exit status $$status)"; exit 1; \
+	fi
+
+# A CRC error listed for a frame that is sent intact must fail the link's
+# bad-frame count and its planted-frame check, and nothing else.
+bad-count: build-top
+	$(MAKE) --no-print-directory stimulus NAME=bad_count EVENTS_NOW=$(BAD_MASK_EVENTS) PREAMBLE_NOW=$(PREAMBLE) \
+	  STIMULUS_OPTIONS="--phantom-crc $(BAD_CRC)"
+	@cd $(ROOT); $(TOP_SIM) +stimulus=$(BUILD)/bad_count +seed=$(SEED) +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	  +verilator+error+limit+1000 > $(BUILD)/bad_count.log 2>&1; \
+	status=$$?; \
+	link=$(lastword $(subst :, ,$(BAD_CRC))); \
+	grep -E "^FAIL|passed, [0-9]+ failed$$" $(BUILD)/bad_count.log; \
+	if test $$status -ne 0 && grep -q "^FAIL link $$link bad frames:" $(BUILD)/bad_count.log \
+	  && grep -q "^FAIL link $$link planted frames bad:" $(BUILD)/bad_count.log \
+	  && test $$(grep -c "^FAIL" $(BUILD)/bad_count.log) -eq 2; then \
+	  echo "bad-count: CRC error listed but not sent reported on link $$link alone, exit status $$status"; \
+	else \
+	  echo "bad-count: CRC error listed but not sent not reported alone (exit status $$status)"; exit 1; \
+	fi
+
+# The hooks run with the expected bits of every probe-masked frame changed.
+# Each of those frames must fail, and some must be ambiguous frames that took
+# the other mask.
+bad-probe-mask: build-top
+	@test -s $(BUILD)/hooks/run.txt || { echo "bad-probe-mask: no stimulus in $(BUILD)/hooks, run make hooks first"; exit 1; }
+	@cd $(ROOT); $(TOP_SIM) +stimulus=$(BUILD)/hooks +seed=$(SEED) +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	  +verilator+error+limit+1000 +probe_mask_error > $(BUILD)/bad_probe_mask.log 2>&1; \
+	status=$$?; \
+	counts=$$(sed -n 's/^probe-masked model frames: \([0-9]*\), \([0-9]*\) of them on the other mask, \([0-9]*\) failed$$/\1 \2 \3/p' \
+	  $(BUILD)/bad_probe_mask.log); \
+	set -- $$counts; \
+	grep -E "^probe-masked|^model frames|passed, [0-9]+ failed$$" $(BUILD)/bad_probe_mask.log; \
+	if test $$status -ne 0 && test $$# -eq 3 && test $$1 -gt 0 && test $$2 -gt 0 && test $$3 -eq $$1; then \
+	  echo "bad-probe-mask: all $$1 probe-masked frames failed ($$2 on the other mask), exit status $$status"; \
+	else \
+	  echo "bad-probe-mask: changed bits of probe-masked frames not all reported (exit status $$status)"; exit 1; \
 	fi
 
 # Largest drift the receivers follow without a retrain. This is a
@@ -204,7 +246,7 @@ simulate:
 	  +verilator+error+limit+1000 $(PLUSARGS) > $(BUILD)/$(NAME).log 2>&1; \
 	status=$$?; end=$$(date +%s.%N); \
 	grep -E "^(FAIL|line:|run:)|^(\[[0-9]+\] )?%(Error|Fatal)" $(BUILD)/$(NAME).log | head -n 60; \
-	grep -E "^(link [0-9]|probe|training|launch|processing|frame masks|model frames|idle frames|ambiguous|other checks|simulated)" \
+	grep -E "^(link [0-9]|probe|bad frame|training|launch|processing|frame masks|model frames|idle frames|ambiguous|other checks|simulated)" \
 	  $(BUILD)/$(NAME).log; \
 	assertions=$$(grep -cE "%Error: .*Assertion failed in tb_top\.dut\." $(BUILD)/$(NAME).log); \
 	echo "design assertions: $$assertions failed"; \

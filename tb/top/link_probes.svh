@@ -15,8 +15,13 @@
   byte    writes [MAX_FRAMES];
   bit     links_final = 1'b0;
   int     probe_reports = 0;
+  logic [5:0] bad_seen [MAX_FRAMES];
 
-  initial for (int i = 0; i < MAX_FRAMES; i++) writes[i] = 0;
+  initial
+    for (int i = 0; i < MAX_FRAMES; i++) begin
+      writes[i] = 0;
+      bad_seen[i] = '0;
+    end
 
   initial
     for (int link = 0; link < LINKS; link++) begin
@@ -89,8 +94,8 @@
     always @(negedge dut.g_link[link].link_unit.trained)
       if (links_running() && trained_time[link] >= 0) losses[link]++;
 
-    // A failed probe is counted just after the verdict of the probed frame,
-    // which comes shortly after that frame's last bit.
+    // A failed probe and a bad frame are counted just after the verdict of
+    // their frame, which comes shortly after that frame's last bit.
     always @(probe_now[link])
       if (links_running() && trained_time[link] >= 0) begin
         longint frame;
@@ -100,6 +105,13 @@
           probe_reports++;
           $display("probe: link %0d failed a probe on frame %0d", link, frame);
         end
+      end
+
+    always @(bad_now[link])
+      if (links_running() && trained_time[link] >= 0) begin
+        longint frame;
+        frame = frame_now() - 1;
+        if (frame + preamble >= 0 && frame + preamble < MAX_FRAMES) bad_seen[frame + preamble][link] = 1'b1;
       end
   end
 
@@ -163,21 +175,38 @@
       end
     end
 
+  function automatic bit planted_on(longint frame, int link);
+    for (int i = 0; i < crc_errors; i++)
+      if (crc_error_frame[i] == frame && crc_error_link[i] == link) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic link_results();
+    int     bad_reports;
     longint first_trained;
     longint last_trained;
     bit     all_trained;
 
     all_trained = 1'b1;
+    bad_reports = 0;
     first_trained = -1;
     last_trained = -1;
     for (int link = 0; link < LINKS; link++) begin
       int planted;
+      int on_probe;
+      int missed;
       int retrains;
       bit dropped;
 
       planted = 0;
-      for (int i = 0; i < crc_errors; i++) planted += crc_error_link[i] == link;
+      on_probe = 0;
+      missed = 0;
+      for (int i = 0; i < crc_errors; i++)
+        if (crc_error_link[i] == link) begin
+          planted++;
+          on_probe += probe_failed[crc_error_frame[i] + preamble][link];
+          missed += !bad_seen[crc_error_frame[i] + preamble][link];
+        end
       dropped = 1'b0;
       for (int i = 0; i < drops; i++) dropped |= drop_link[i] == link;
       retrains = trained_time[link] < 0 ? 0 : retrain_count[link] - retrains_before[link];
@@ -194,12 +223,23 @@
                eye_widths[link][0], eye_widths[link][1], eye_widths[link][2], eye_widths[link][3]);
 
       // A link without a planted drop must stay trained and lose exactly the
-      // frames planted on it and one frame for each failed probe.
+      // frames planted on it and one frame for each failed probe. A planted
+      // frame that is also a probed frame fails that probe and is one bad
+      // frame.
       if (!dropped) begin
         item($sformatf("link %0d stays trained", link), trained_time[link] >= 0 && retrains == 0 && losses[link] == 0,
              $sformatf("%0d retrains, %0d losses", retrains, losses[link]));
-        item($sformatf("link %0d bad frames", link), bad_frames[link] == planted + probe_failures[link],
-             $sformatf("%0d, %0d planted, %0d failed probes", bad_frames[link], planted, probe_failures[link]));
+        item($sformatf("link %0d bad frames", link), bad_frames[link] == planted + probe_failures[link] - on_probe,
+             $sformatf("%0d, %0d planted, %0d failed probes, %0d of them on a planted frame", bad_frames[link],
+                       planted, probe_failures[link], on_probe));
+        if (planted > 0)
+          item($sformatf("link %0d planted frames bad", link), missed == 0,
+               $sformatf("%0d of %0d planted frames not counted bad", missed, planted));
+        for (int k = -preamble; k < frames + postamble && bad_reports < max_report; k++)
+          if (bad_seen[k + preamble][link] && !probe_failed[k + preamble][link] && !planted_on(k, link)) begin
+            bad_reports++;
+            $display("bad frame: link %0d frame %0d is neither planted nor a failed probe's", link, k);
+          end
       end
     end
 
@@ -218,8 +258,13 @@
         if (k >= drop_last[i] && !masked && back < 0) back = k;
         if (back >= 0 && masked) flips++;
       end
-      $display("link %0d dropped for frames %0d to %0d: unmasked again from frame %0d, %0d frames (%0.1f us) after the drop",
-               link, drop_first[i], drop_last[i] - 1, back, back - drop_last[i], (back - drop_last[i]) * 0.2);
+      if (back < 0)
+        $display("link %0d dropped for frames %0d to %0d: still masked at frame %0d", link, drop_first[i],
+                 drop_last[i] - 1, frames - 1);
+      else
+        $display("link %0d dropped for frames %0d to %0d: unmasked again from frame %0d, %0d frames (%0.1f us) %s",
+                 link, drop_first[i], drop_last[i] - 1, back, back - drop_last[i], (back - drop_last[i]) * 0.2,
+                 "after the drop");
       item($sformatf("link %0d back after its drop", link), back >= 0 && flips == 0 && losses[link] > 0,
            back < 0 ? "still masked at the end" : $sformatf("from frame %0d, masked again in %0d frames", back, flips));
     end

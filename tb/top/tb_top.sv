@@ -87,11 +87,11 @@ module tb_top #(
   // Each file ends with a sentinel word, so a short file is caught.
   localparam logic [15:0] LINK_SENTINEL    = 16'h5a5a;
   localparam logic [63:0] CONTROL_SENTINEL = 64'h5a5a5a5a5a5a5a5a;
-  localparam logic [23:0] MASKED_SENTINEL  = 24'h5a5a5a;
+  localparam logic [47:0] MASKED_SENTINEL  = 48'h5a5a5a5a5a5a;
 
   logic [15:0] link_words [MAX_FRAMES * LINK_WORDS + 1];
   logic [63:0] control [MAX_FRAMES + 1];
-  logic [23:0] masked_bits [MAX_FRAMES + 1];
+  logic [47:0] masked_bits [MAX_FRAMES + 1];
 
   // line conditions
   int     seed = 1;
@@ -104,6 +104,7 @@ module tb_top #(
   int     osc_ppm = -37;
   int     rx_ppm = 23;
   int     max_report = 40;
+  bit     probe_mask_error = 1'b0;
   longint link_offset [LINKS];
   longint pair_skew [PAIRS];
   real    drift_rate_ps_per_us [LINKS];
@@ -116,6 +117,8 @@ module tb_top #(
   int ambiguous_other = 0;
   int mask_failed = 0;
   int probe_masked = 0;
+  int probe_masked_other = 0;
+  int probe_masked_failed = 0;
   int idle_passed = 0;
   int idle_failed = 0;
   int items_passed = 0;
@@ -239,6 +242,7 @@ module tb_top #(
     void'($value$plusargs("osc_ppm=%d", osc_ppm));
     void'($value$plusargs("rx_ppm=%d", rx_ppm));
     void'($value$plusargs("max_report=%d", max_report));
+    probe_mask_error = $test$plusargs("probe_mask_error");
     if (jitter_ps < 0 || 4 * jitter_ps > 2083) $fatal(1, "jitter %0d ps must lie in 0 to 520 ps", jitter_ps);
 
     for (int link = 0; link < LINKS; link++) begin
@@ -410,7 +414,8 @@ module tb_top #(
   // picks one of the two, so the bits are still checked against one value.
   // A failed eye probe costs its frame, so a frame whose mask has one more
   // link, on which a probe failed in that frame, is checked against the
-  // model's decision with that link masked too.
+  // model's decision with that link masked too. In an ambiguous frame this
+  // holds for either of its two masks.
   function automatic void judge_frame(longint frame);
     longint      index;
     logic [63:0] word;
@@ -426,6 +431,9 @@ module tb_top #(
     bit          mask_good;
     bit          good;
     bit          took_other;
+    bit          probed;
+    bit          probed_other;
+    logic [3:0]  error;
     string       got;
     string       mask_text;
 
@@ -443,15 +451,28 @@ module tb_top #(
     mask_good = 1'b1;
     mask_text = "";
     took_other = 1'b0;
+    probed = 1'b0;
+    probed_other = 1'b0;
+    error = probe_mask_error ? 4'h5 : 4'h0;
 `ifdef LINK_PROBES
     if (model) begin
       mask_good = seen == {2'b00, mask} || (either && seen == {2'b00, other_mask});
       for (int link = 0; link < LINKS; link++)
-        if (!mask_good && !either && !mask[link] && probe_failed[index][link]
-            && seen == {2'b00, mask | 6'(1 << link)}) begin
-          mask_good = 1'b1;
-          expected = masked_bits[index][4 * link +: 4];
-          probe_masked++;
+        if (!mask_good && probe_failed[index][link]) begin
+          if (!mask[link] && seen == {2'b00, mask | 6'(1 << link)}) begin
+            mask_good = 1'b1;
+            expected = masked_bits[index][4 * link +: 4] ^ error;
+            if (mask != other_mask) either = 1'b0;
+            probed = 1'b1;
+          end else if (either && mask != other_mask && !other_mask[link]
+                       && seen == {2'b00, other_mask | 6'(1 << link)}) begin
+            mask_good = 1'b1;
+            expected = masked_bits[index][24 + 4 * link +: 4] ^ error;
+            either = 1'b0;
+            took_other = 1'b1;
+            probed = 1'b1;
+            probed_other = 1'b1;
+          end
         end
       if (either && mask != other_mask && mask_good) begin
         if (seen == {2'b00, other_mask}) begin
@@ -476,6 +497,9 @@ module tb_top #(
     if (model) begin
       if (good) model_passed++;
       else model_failed++;
+      probe_masked += probed;
+      probe_masked_other += probed_other;
+      probe_masked_failed += probed && !good;
       if (!mask_good) mask_failed++;
       if (word[16]) ambiguous++;
       if (word[16] && took_other) ambiguous_other++;
@@ -631,7 +655,8 @@ module tb_top #(
     $display("model frames: %0d passed, %0d failed", model_passed, model_failed);
     $display("idle frames: %0d passed, %0d failed", idle_passed, idle_failed);
     $display("ambiguous model frames: %0d, %0d of them took the other value", ambiguous, ambiguous_other);
-    $display("probe-masked model frames: %0d", probe_masked);
+    $display("probe-masked model frames: %0d, %0d of them on the other mask, %0d failed", probe_masked,
+             probe_masked_other, probe_masked_failed);
 `ifdef LINK_PROBES
     $display("frame masks: %0d model frames with a wrong mask", mask_failed);
 `endif

@@ -25,8 +25,8 @@ does not have to follow.
 The bench therefore drifts the fastest link by 0.2 ps/us by default (the
 others by 0.5 to 1 times that), back and forth over 600 ps. That is about
 four times slower than one tap per probe round, and it still moves a link by
-15 to 30 ps between training and the end of `make run` and by up to 90 ps in
-`make hooks`, so the probes are exercised. The drift sweep below measures how
+100 to 160 ps between training and the end of `make run` and by up to 250 ps
+in `make hooks`, so the probes are exercised. The drift sweep below measures how
 far the receivers go.
 
 ## Checks
@@ -46,12 +46,18 @@ also reads, inside the design:
 
 A failed eye probe costs the probed frame by design, so a frame whose mask
 has one more link, on which a probe failed in that frame, is checked against
-the model's decision with that link masked too. Such frames are counted as
-probe-masked. Every link without a planted drop must lose exactly its planted
-frames plus one frame per failed probe, and must never retrain. The failed
-probes are read from the link unit's `probe_failures` output. A link unit
-without it is built without `LINK_COUNTERS`, and then no frame is taken as
-probe-masked, so every frame that a probe costs fails.
+the model's decision with that link masked too. In an ambiguous frame (see
+Planted link faults) this holds for either of its two masks. Such frames are
+counted as probe-masked. Every link without a planted drop must never retrain
+and must count exactly one bad frame for each frame that is planted or costs
+a failed probe. A planted CRC error in a probed frame fails that probe, and
+it is still one bad frame. Every planted frame must be among the bad frames,
+and a bad frame that is neither planted nor probed is listed in a
+`bad frame:` line. The failed probes are read from the link unit's
+`probe_failures` output. A link unit without it is built without
+`LINK_COUNTERS`, and the bench then counts them from the receiver's
+`probe_fail` strobe. The frame of a failed probe or a bad frame is the one
+whose last bit came just before the count changed.
 
 After the run the bench measures the launch time on its own: for every
 offset `d` it counts the model frames with nonzero bits that show them for
@@ -83,24 +89,26 @@ directory that the bench reads with `+stimulus=DIR`.
 | `run.txt` | frame counts, `L`, first checked tick, planted faults and disturbances |
 | `links.hex` | 24 words per link and frame, preamble and closing frames included |
 | `control.hex` | per frame the expected byte and link mask, a second byte and mask, the accept slot command and dropped links |
-| `masked.hex` | per frame the decision bits with each link masked in addition |
+| `masked.hex` | per frame the decision bits with each link masked in addition to the expected mask, then to the other mask |
 | `model*/` | the model runs behind them |
 
 Frames before 0 are idle frames with valid sync, tag and CRC, made with
 `model.link.encode_frame`. They cover the board's start-up, so the preamble
 must be longer than it. The control unit holds the PLL domains in reset for
 its 0.5 ms qualification after lock, and the link receivers then train in
-about 260 us. All six links are trained 762 us after power-up (3,810
-frames), so the default preamble is 4,200 frames.
+about 480 us. All six links are trained 982 us after power-up (4,910
+frames), and the default preamble is 9,500 frames.
 
 ## Targets
 
 | Target | What it runs |
 |---|---|
 | `make run` | `trigger_top`, 300 model frames after the preamble (first CI step) |
-| `make hooks` | `trigger_top` with planted link faults, then `bad-mask` (second CI step) |
+| `make hooks` | `trigger_top` with planted link faults, then `bad-mask`, `bad-count` and `bad-probe-mask` (second CI step) |
 | `make ci` | `run` and `hooks` |
 | `make bad-mask` | a frame expected masked but sent intact, which must be the only failure |
+| `make bad-count` | a CRC error listed for a frame sent intact, which must fail the link's bad-frame count and planted-frame check and nothing else |
+| `make bad-probe-mask` | the `hooks` stimulus with the expected bits of every probe-masked frame changed, all of which must fail |
 | `make drift-sweep` | four drift rates on `trigger_top`, a measurement |
 | `make long` | `trigger_top`, 10,000 model frames (release) |
 | `make occupancy` | `trigger_top`, 200 frames with all 120 slots valid |
@@ -121,15 +129,18 @@ per simulated frame and `trigger_top` 4 to 6 ms.
 
 ## Planted link faults
 
-`make hooks` sends links 1, 3 and 5 with a bad CRC in frames 20, 41 and 88
-and holds the pairs of link 4 low for frames 120 to 149. Each CRC error
-changes that frame's decision bits in the model, so the bits check as well as
-the mask check sees whether the mask costs exactly its frame. A dropped link
-is expected masked while it is down. It then retrains, which takes a time the
-stimulus can't fix, so for the 1,500 frames after the drop both the masked
-and the normal decision are allowed. The mask seen in proc picks one of the
-two for every frame, the link must come back once and stay, and every such
-frame is counted as ambiguous.
+`make hooks` sends links 1, 3 and 5 with a bad CRC in frames 20, 41 and 88 and
+holds the pairs of link 4 low for frames 120 to 149. Each CRC error changes
+that frame's decision bits in the model, so the bits check as well as the mask
+check sees whether the mask costs exactly its frame. A dropped link is
+expected masked while it is down. It then retrains, which takes a time the
+stimulus can't fix, so for the 2,850 frames after the drop both the masked and
+the normal decision are allowed. That is one whole training (at most 570 us),
+which has already begun when the fourth dropped frame failed. The mask seen in
+proc picks one of the two for every frame, the link must come back once and
+stay, and every such frame is counted as ambiguous. The run has 3,200 model
+frames, so the 200 frames after that window are checked against the normal
+decision alone.
 
 The hook for a proc reset in mid-traffic cannot run on `trigger_top`. Its
 link, proc and tick domains all take one reset request from the control
@@ -144,10 +155,11 @@ in CI.
 | `EVENTS`, `LONG_EVENTS` | 300, 10000 | model frames |
 | `SEED`, `KIND` | 1, mixed | model events and line conditions |
 | `LATENCY` | 64 | `L` in ticks, to match the design's default register value |
-| `PREAMBLE` | 4200 | idle frames before frame 0 |
+| `PREAMBLE` | 9500 | idle frames before frame 0 |
 | `MASK_LINKS` | | `frame:link` pairs sent with a bad CRC, expected masked |
 | `DROP` | | `link:first:last`, the link's pairs held low for those frames |
-| `HOOK_CRC`, `HOOK_DROP`, `HOOK_EVENTS` | see above, 1800 | faults of `make hooks` |
+| `HOOK_CRC`, `HOOK_DROP`, `HOOK_EVENTS` | see above, 3200 | faults of `make hooks` |
+| `BAD_MASK`, `BAD_CRC` | 30:2, 30:2 | `frame:link` of `make bad-mask` and `make bad-count` |
 | `SWEEP_DRIFTS`, `SWEEP_EVENTS` | 0.2 0.4 0.8 3.2, 5000 | drift rates and model frames of the sweep |
 | `RTL_REVISION` | | commit to take the design sources from |
 | `PROC_RESET` | | `frame:ticks`, proc reset from tick `8 frame + 3` |
@@ -164,6 +176,7 @@ in CI.
 | `+osc_ppm=`, `+rx_ppm=` | -37, 23 | oscillator and PHY receive clock offsets |
 | `+pll_lock_cycles=` | 64 | input cycles before a PLL model asserts LOCK |
 | `+max_report=` | 40 | `FAIL` lines printed for frames |
+| `+probe_mask_error` | | change the expected bits of every probe-masked frame (a bad input for the bench) |
 
 The bench stops with an error when a pair's arrival leaves the window of
 100 ns before to 50 ns after its boundary. Around a proc reset or a reference
@@ -191,29 +204,36 @@ TRELLIS_IO, and its tristate test does not build in Verilator.
 
 ## Results
 
-`make run`, `make hooks` and `make drift-sweep` on seed 1:
+`make run` and `make hooks` on seed 1, built on three cores of a shared
+machine, so the wall times vary:
 
 | Figure | `run` | `hooks` |
 |---|---|---|
-| model frames | 300 passed, 0 failed | 1,800 passed, 0 failed |
-| idle frames | 4,157 passed, 0 failed | 4,157 passed, 0 failed |
-| other checks | 30 passed, 0 failed | 29 passed, 0 failed |
-| design assertion errors | 20 | 20 |
-| ambiguous, probe-masked frames | 0, 0 | 1,500 (1,278 masked), 1 |
-| launch | `8 (k + 1) + 64` for 79 of 79 frames | `8 (k + 1) + 64` for 80 of 81 frames |
-| decision buffer write | 52.4 ticks (1.31 us) after the last bit | same |
-| links trained | 259.5 to 260.1 us after the link reset | same |
-| link 4 after its drop | | unmasked 1,278 frames (256 us) after it, one retrain |
-| wall time | 4 min 7 s, of which 214 s build and 26 s simulation | 1 min 33 s, of which 34 s simulation and 24 s `bad-mask` |
+| model frames | 300 passed, 0 failed | 3,199 passed, 1 failed |
+| idle frames | 9,457 passed, 0 failed | 9,457 passed, 0 failed |
+| other checks | 30 passed, 0 failed | 31 passed, 1 failed |
+| design assertion errors | 0 | 0 |
+| ambiguous frames | 0 | 2,850, of which 2,364 took the masked value |
+| probe-masked frames | 6 | 51, of which 41 on the other mask |
+| launch | `8 (k + 1) + 64` for 76 of 79 frames | `8 (k + 1) + 64` for 96 of 98 frames |
+| decision buffer write | 52.44 ticks (1.31 us) after the last bit | same |
+| links trained | 476.5 to 480.3 us after the link reset | same |
+| link 4 after its drop | | unmasked 2,365 frames (473 us) after it, one retrain |
+| bad frames of links 1, 3 and 5 | | 18, 4 and 10, which are 17, 4 and 9 failed probes and one planted frame each, the one on link 3 a probed frame |
+| wall time | 4 min 45 s to 5 min 31 s, of which 235 to 276 s build and 39 to 40 s simulation | 5 to 7 min without the build: 65 to 115 s stimulus, 56 to 78 s simulation, then 45 to 72 s for each of `bad-mask`, `bad-count` and `bad-probe-mask` |
 
-The 20 assertion errors come from the four lanes, 3.2 us after the tick
-reset ends, when the tick domain finds the accept slot phase and ends a frame
-early. The proc schedule realigns (its frame cycle jumps from 5 to 12), and
-the next five lane passes of every lane meet peaks of the old schedule. The
-tick unit keeps the outputs off for 15 frames after a realignment, so those
-frames are never launched. The bench can't confirm that, because they are
-idle frames whose decisions are zero anyway. The assertion fails every run
-until the lanes or the frame register allow for a realignment.
+`make hooks` fails on frame 696, which link 0 loses beyond its failed
+probes (19 bad frames for 18 failed probes). Link 0 probes pair 0 on the
+left side of its eye, from centre tap 62 to probe point 29. It is armed in
+frame 695 and steps in over that frame's last nibbles as the link document
+gives. Frame 695 is bad, so the probe fails there and the pair heads back,
+but the verdict comes only 70 ns into frame 696, whose first nibbles have
+then been sampled at the probe point. Frame 696 is bad too. The link
+document allows a second frame only when the drift outruns the probes, and
+link 0 drifts at 0.128 ps/us, well below the tap per 34 us that the probes
+follow. The bench therefore keeps this as a failure of the design.
+
+The drift sweep below was not rerun with the present bench.
 
 | Drift (ps/us) | Model frames | Retrains | Failed probes | Bad frames | Beyond one per probe |
 |---|---|---|---|---|---|

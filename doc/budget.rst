@@ -11,40 +11,38 @@ and every SECDED encoder and decoder counted in the unit that owns them.
 Whole design
 ------------
 
-From the whole-design synthesis of run 13 in ``runs/pnr-full.md`` (commit
-d22208e), with the three flip-flops of every triplicated bit kept apart, and
-of run 10 (commit 8b86020) before the finder engines, lanes, link units and
-MAC were reworked. LUTs are LUT4 plus two per CCU2C carry cell and four per
+From the whole-design synthesis of run 18 in ``runs/pnr-full.md`` (commit
+5813589), with the three flip-flops of every triplicated bit kept apart, and
+of run 13 (commit d22208e) before the voted reset, the fan-out copies and the
+lane lookup tables. LUTs are LUT4 plus two per CCU2C carry cell and four per
 16x4 LUT RAM. ``scripts/unit_figures.py`` gives a cell to a unit by its name
 in the flattened netlist, which is approximate for logic shared between
 units.
 
 ================================  =============  =============  =====  =====  ========
 Unit                              LUTs           FFs            EBRs   Mults  Estimate
-                                  run 10 / 13    run 10 / 13
+                                  run 13 / 18    run 13 / 18
 ================================  =============  =============  =====  =====  ========
-Finder engines (8)                27,973/14,557  32,544/12,612  0      0      28,800
-Lanes (4)                         16,445/15,713  15,469/11,523  56     32     8,800
-Link units (6)                    12,347/11,220  8,396/6,920    12     0      5,400
-Frame register                    1,391/1,757    6,986/6,988    0      0
-Decision unit and buffer          1,789/1,799    1,506/1,505    3      0      1,800
-Readout unit                      2,802/2,791    1,475/1,475    24     0      2,000
-MAC and register master           4,021/3,548    3,585/2,438    4      0      2,500
-Register map, targets, counters   2,853/2,952    1,611/1,611    0      0      3,500
-Sequencer, ring reader, tick,     5,006/3,530    3,131/2,993    0      0
+Finder engines (8)                14,557/14,590  12,612/12,612  0      0      28,800
+Lanes (4)                         15,713/15,423  11,523/11,617  56     32     8,800
+Link units (6)                    11,220/11,266  6,920/6,920    12     0      5,400
+Frame register                    1,757/1,577    6,988/6,992    0      0
+Decision unit and buffer          1,799/1,736    1,505/1,506    3      0      1,800
+Readout unit                      2,791/2,839    1,475/1,475    24     0      2,000
+MAC and register master           3,548/3,659    2,438/2,439    4      0      2,500
+Register map, targets, counters   2,952/2,714    1,611/1,623    0      0      3,500
+Sequencer, ring reader, tick,     3,530/3,891    2,993/3,050    0      0
 control and the rest
-Total                             74,627/57,867  74,703/48,065  99     32     54,000
+Total                             57,867/57,695  48,065/48,234  99     32     54,000
 Device                            83,640         83,640         208    156
 ================================  =============  =============  =====  =====  ========
 
-nextpnr packs the run 13 netlist into 74 % of the logic cells and 57 % of
-the flip-flops, against 94 % and 89 % for run 10. Most of the saving is in
-the finder engines, which now keep the nine occupancy bitmaps of a pass
-instead of 240 hypothesis counters and a 240-count snapshot
-(doc/finder.rst). The lanes lost a third of their flip-flops in a shorter
-association pipeline, the link units a sixth of their logic in fewer
-triplicated bits, and the MAC its header register and address copy. The
-spy and playback memories are not built yet, and the requirements estimate
+nextpnr packs the run 18 netlist into 74 % of the logic cells and 58 % of
+the flip-flops. Run 10, before the finder engines kept occupancy bitmaps
+instead of 240 hypothesis counters (doc/finder.rst) and before the lanes,
+link units and MAC were made smaller, needed 74,627 LUTs and 74,703
+flip-flops, 94 % and 89 % of the device. The spy and playback memories are
+not built into the design yet (doc/spy.rst), and the requirements estimate
 them at 1,200 LUTs and 12 RAMs more.
 
 The lanes, the link units and the MAC are still 1.4 to 2.1 times their

@@ -260,18 +260,18 @@ chain after the net it drives, so the check also accepts a flip-flop reached
 on its reset whose data input comes straight from an ``async_reg`` stage on
 the same clock.
 
-On the four seeds of run 16 (runs/pnr-full.md) every crossing was listed,
-synchronized as listed and within its bound. The crossings with the least
-margin were these (latest delay in ns):
+On the four seeds of run 19 (runs/pnr-full.md) every crossing was listed,
+synchronized as listed and within its bound, as on those of runs 16 and 18.
+The crossings with the least margin were these (latest delay in ns):
 
 ============================================  ======  ======  ======  ======  ======
 Crossing                                      Bound   Seed 1  Seed 2  Seed 3  Seed 4
 ============================================  ======  ======  ======  ======  ======
-frame toggle, tick to link_l                  8.333   4.93    5.37    6.11    5.33
-ring slot record, link_r to proc              8.333   6.09    5.61    5.81    5.66
-ring slot record, link_l to proc              8.333   5.94    5.36    5.54    5.45
-MAC address bytes, eth_tx to eth_rx           8.000   3.84    3.88    4.21    3.93
-register bus payload, ctrl to link_l          16.667  7.44    7.48    7.56    7.35
+frame toggle, tick to link_l                  8.333   6.47    5.46    5.36    5.42
+ring slot record, link_l to proc              8.333   6.18    5.88    5.41    6.12
+ring slot record, link_r to proc              8.333   5.89    5.43    5.62    5.70
+link status answer, ctrl to link_l            16.667  7.79    7.20    8.07    9.13
+MAC address bytes, eth_tx to eth_rx           8.000   3.90    4.30    4.08    3.92
 ============================================  ======  ======  ======  ======  ======
 
 On run 15, before the reset rows had their present bound, the reset request
@@ -316,11 +316,12 @@ requirement. Jitter, the phase of related PLL outputs, pads and the paths
 inside IOLOGIC, EBRs and LUT RAM are not modeled. Crossings are not
 hold-checked.
 
-On all four seeds of run 16 the worst hold slack is 0.359 ns on every clock
-(a register straight into the M input of the next), so a skew above 0.359 ns
-would fail. On run 15 it was 0.317 ns on proc (a register straight into an
-EBR address). The figures are the same on every seed because every
-placement has such direct neighbours. eth_tx90 clocks only the transmit clock's output register,
+On the four seeds of run 19 the worst hold slack is 0.317 to 0.359 ns on
+proc (a register straight into an EBR address or enable) and 0.359 to
+0.361 ns on the other clocks (a register straight into the M input of the
+next), so a skew above 0.317 ns would fail. Runs 15, 16 and 18 gave 0.317 to
+0.359 ns as well. Every placement has such direct neighbours, so the figures
+barely change from seed to seed. eth_tx90 clocks only the transmit clock's output register,
 whose data are constants, so it has no path to check.
 
 Open items

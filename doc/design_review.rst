@@ -156,7 +156,9 @@ A row whose test does not exist yet says so.
      - Minor
      - 16 EBRs for the four spies, all in proc.
      - 64-frame record and playback test.
-     - Not built.
+     - Passed in the spy unit's own bench (tb/spy): all four spies record
+       64 frames, read back through the host port and play back bit for bit
+       (doc/spy.rst). The unit is not yet connected in the design.
    * - 14
      - A seed interval of 5 cycles gives 20 cycles of work in an 18-cycle
        frame, so a lane's latency drifts.
@@ -170,7 +172,9 @@ A row whose test does not exist yet says so.
      - Minor
      - A spy in playback is scrubbed like a table.
      - Injection during playback.
-     - Not built.
+     - Passed in tb/spy: single errors planted in played words are
+       corrected and counted once, double errors reported as uncorrectable.
+       The unit is not yet connected in the design.
    * - 16
      - A per-bank ECLKSYNCB with a per-side CLKDIVF leaves one bank's SCLK
        with no defined phase to its ECLK.

@@ -484,9 +484,111 @@ domain does not cure the stall of run 14.
 The lane-bus flags are now duplicated per lane and the readout epoch is
 registered once per user (run 17).
 
+## Run 17: lane-bus flags per lane, epoch per user
+
+Commit 55df292 gives each lane its own copy of the lane-bus valid and first
+flags and each user of the readout epoch its own registered copy, kept apart
+in synthesis by their `fanout_copy` names (46,272 LUT4, 48,134 flip-flops).
+Seeds 3 and 4 were stopped in routing to free the machine for run 18, which
+carries the same changes. On seeds 1 and 2 the lane-bus path was gone, but
+other cross-unit paths came up:
+
+| Clock | Target | Seed 1 | Seed 2 (link only) |
+|---|---|---|---|
+| link_clk_left | 120 | 111.9 | 108.8 |
+| link_clk_right | 120 | 133.9 | |
+| proc_clk | 90 | 89.1 | |
+
+On seed 1 the proc path runs from the sequencer's frame number through the
+readout unit's entry-complete compare and tag encoder into a ring EBR
+(11.23 ns), and the left link path from a link unit's state into the left
+register bridge's answer register, which the placer puts near the register
+map (8.93 ns, 7.10 ns of routing). On seed 2 the left link path is a link
+unit's voted reset, whose synchronizer sat 64 columns from the unit, into the
+reset of a counter copy pulled towards the register map (8.33 ns of routing).
+
+## Run 18: lane lookups and the realignment hold flag
+
+Commit 5813589 adds the lane lookup tables (synthesis in 12.5 instead of 20
+minutes) and the triplicated realignment hold flag: 45,937 LUT4, 5,679
+CCU2C, 48,234 flip-flops, 99 DP16KD, 32 MULT18X18D, packed into 61,793 logic
+cells (73 %) and 48,234 flip-flops (57 %). The four seeds ran side by side
+in 33 to 34 minutes each.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 125.4 | 116.8 | 122.7 | 111.0 |
+| link_clk_right | 120 | 130.4 | 129.4 | 128.2 | 141.4 |
+| proc_clk | 90 | 97.8 | 90.2 | 86.9 | 95.5 |
+| eth_tx_clk | 125 | 149.7 | 120.9 | 146.4 | 136.8 |
+| rgmii_rxc (eth_rx) | 125 | 179.1 | 168.9 | 182.8 | 181.7 |
+| tick_clk | 40 | 129.1 | 145.0 | 128.8 | 123.4 |
+| osc_clk (ctrl) | 25 | 80.8 | 75.2 | 76.4 | 79.5 |
+
+Seed 1 meets every clock. Seed 2 misses link_clk_left and eth_tx_clk, seed 3
+proc_clk and seed 4 link_clk_left. The worst left link paths of seeds 2 and
+4 are the link state machine's timer and tap-walk logic inside one unit
+(2.0 to 2.2 ns of logic, 6.4 to 7.0 ns of routing). Seed 3's proc path is the
+frame number into the readout tag encoder seen in run 17 (11.51 ns). Seed 2's
+eth_tx path runs from the eth_tx reset vote through the MAC's transmit
+handshake into the readout sender's state (8.27 ns against 8.00 ns). Hold and
+every crossing pass on every seed, and the region check fails on every seed,
+as it must without the constraints.
+
+## Run 18 with the region constraints
+
+A fifth run of the run 18 netlist, seed 1, used the rewritten region script
+(copy flip-flops on flip-flop sites of their stripes in every second row,
+lone flip-flops in a fourth region, runs/regions.md). It placed, with the
+refinement finishing in 547 s, and routed in 2,461 s, 62 minutes in all. The
+region check passes on the routed design (all 9,675 copy flip-flops in their
+stripes), and so do hold and the crossing check, but five clocks miss:
+link_clk_left 99.5, link_clk_right 61.7, proc_clk 88.3, eth_tx_clk 74.8 and
+eth_rx 97.1 MHz, with tick 124.7 and ctrl 57.4 MHz met. Legalisation raised
+the wirelength to 755,857 against 460,000 to 485,000 without the regions.
+
+## Run 19: segment frame number and link status answers registered
+
+Commit 9d5c200 registers the segment frame number that the proc core gives
+the readout unit (run 18, seed 3) and the link status answers (run 17,
+seed 1): 45,986 LUT4, 5,675 CCU2C, 48,312 flip-flops, packed into 61,830
+logic cells (73 %) and 57 % of the flip-flops. The four seeds ran side by
+side in 31 to 34 minutes each.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 120.7 | 126.7 | 122.4 | 116.7 |
+| link_clk_right | 120 | 126.3 | 136.1 | 140.8 | 133.4 |
+| proc_clk | 90 | 96.4 | 104.2 | 97.3 | 82.4 |
+| eth_tx_clk | 125 | 147.1 | 144.3 | 148.5 | 151.5 |
+| rgmii_rxc (eth_rx) | 125 | 181.3 | 181.9 | 169.7 | 168.0 |
+| tick_clk | 40 | 136.6 | 129.9 | 125.5 | 127.5 |
+| osc_clk (ctrl) | 25 | 73.9 | 76.5 | 75.6 | 78.4 |
+
+Seeds 1, 2 and 3 meet every clock, and seed 4 misses link_clk_left and
+proc_clk. Seed 1's left link clock has 0.6 % to spare, on the link state
+machine's timer logic (2.02 ns of logic, 6.27 ns of routing). Seed 4's left
+link path is a link unit's voted reset, whose synchronizer the placer put 59
+rows from the unit, into the reset of a counter copy near the register map:
+
+    Info:    routing  4.11  4.50 Net g_link[0].link_unit.link_reset_sync.copy_b.stage_TRELLIS_FF_DI_Q[0] (46,12) -> (29,71)
+    Info:    routing  3.60  8.28 Net g_link[0].link_unit.link_reset[0] (29,71) -> (53,23)
+    Info: 0.86 ns logic, 7.71 ns routing
+
+Seed 4's proc path runs from the cut store's control register through the
+host-port arbitration into the cut RAM's scrub address (12.14 ns, 9.41 ns of
+routing).
+
+Hold passes on every seed (worst 0.317 ns on proc). The crossing check first
+failed on every seed: the registered link status answers had no row, and the
+two rows for the bridges' own held payload matched nothing any more. With the
+list changed to match, every crossing is listed, synchronized and within its
+bound on every seed. The region check fails, as it must without the
+constraints (7,106 to 7,144 of 9,681 copy flip-flops outside).
+
 ## Placement picture
 
-`runs/placement.png` shows the routed whole design of run 13, seed 6, drawn
+`runs/placement.png` shows the routed whole design of run 19, seed 1, drawn
 by `scripts/placement_png.py` with one pixel block per tile, coloured by the
 unit that owns most of its cells: link units green on the left and right
 banks, finder engines red, lanes blue, frame register and sequencer yellow,
@@ -495,9 +597,9 @@ grey. The black rows are the block RAM and multiplier rows.
 
 ## Not checked
 
-The routed runs were made without the region constraints, so the copies are
-not in separate regions (run 14). nextpnr reports no hold figure. The
-crossings' routed delays were printed by nextpnr but not checked against
-their bounds. The routed configuration of seed 6 packs into a bitstream
-(`ecppack` after `flow/io/set_bridge_mode.py`, 2,157,207 bytes), which
-flow/pnr.sh now does after every run.
+The timing runs are made without the region constraints, so their copies
+are not in separate regions, and the one routed run with the regions misses
+five clocks (run 18 with the region constraints). Hold is checked by
+`scripts/check_hold.py` with nextpnr's minimum delays and no clock skew,
+because nextpnr models none (doc/clocks.rst). The crossings through
+dual-clock memories have no routed delay. No bitstream was tried on a board.

@@ -4,9 +4,9 @@ With the copy regions on, nextpnr-ecp5 0.11.1 never got through the
 annealing refinement of the whole design (whole-design run record, run 14).
 We found the cause in nextpnr's annealing placer, reproduced the stall on a
 smaller design and tried three region forms. The form now in
-`flow/pnr/tmr_regions.py` places and routes the trial designs with every copy
-inside its stripe and needs no earlier placement. The whole design has not
-been placed with it yet.
+`flow/pnr/tmr_regions.py` places and routes the trial designs and the whole
+design with every copy inside its stripe and needs no earlier placement, but
+the whole design then misses five of its seven clocks (see Whole design).
 
 ## Cause
 
@@ -243,11 +243,33 @@ copy's stripe, which on the whole design costs another placement of about
 of refinement). Since they also leave copies outside, they were not carried
 further.
 
-## Not tried
+## Whole design
 
-The whole design was not placed with the sites form. Its demand above is an
-estimate from the netlist, and its placement time and frequencies are not
-known.
+The sites form was then run on the whole design of commit 5813589 (run 18 of
+the whole-design run record), seed 1, static placer, beside the four seeds
+without regions. It put 3,225 copies of each letter on 10,608, 9,984 and
+9,984 sites and 21,633 lone flip-flops in the fourth region. Legalisation
+raised the wirelength from 434,628 to 755,857, the refinement finished in
+547 s (the same as without regions), and routing took 2,461 s against 700 to
+840 s. The region check passes: every one of the 9,675 copy flip-flops lies
+in its stripe. Hold and every clock crossing pass too. The clocks do not:
+
+| Clock | Target | Regions, seed 1 | No regions, seed 1 |
+|---|---|---|---|
+| link_clk_left | 120 | 99.5 | 125.4 |
+| link_clk_right | 120 | 61.7 | 130.4 |
+| proc_clk | 90 | 88.3 | 97.8 |
+| eth_tx_clk | 125 | 74.8 | 149.7 |
+| rgmii_rxc (eth_rx) | 125 | 97.1 | 179.1 |
+| tick_clk | 40 | 124.7 | 129.1 |
+| osc_clk (ctrl) | 25 | 57.4 | 80.8 |
+
+Holding every lone flip-flop out of the copy rows spreads the logic around
+them, which costs most where a unit is small and its registers are few and
+triplicated, as in the link units and the MAC. So the regions now place, but
+no form tried meets the clocks with them.
+
+## Not tried
 
 Constraining each copy together with the LUT that drives it was not tried.
 A paired copy already moves with its LUT, and the majority LUT of an unpaired

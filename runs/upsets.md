@@ -207,3 +207,20 @@ shorter pipeline (commit d22208e), the three long runs were repeated with
 In all three runs 9,988 of 9,988 model decisions were right, 179,232 peaks
 and 179,164 tracks matched the model, and no decision was missing. The
 upsets stay in the proc domain, as before.
+
+## Rerun after the voted reset and the triplicated hold flag
+
+The three long runs were made again on the RTL of commit 9d5c200, where every
+copy takes its domain's voted reset, the realignment hold flag is a
+`tmr_reg`, and the RAM correction flags are registered before their sum
+(seed 1, 20,000 upsets each):
+
+| Run | Model decisions | Peaks | Tracks | Copy upsets counted | Write-backs counted | Checks failed | Wall time |
+|---|---|---|---|---|---|---|---|
+| `upsets` | 9,988 right, none missing | 179,232 | 179,164 | 61 | 19,937 | 0 of 392,008 | 85 s |
+| `upsets-registers` | 9,988 right, none missing | 179,232 | 179,164 | 19,911 | none struck | 0 of 392,008 | 58 s |
+| `upsets-pairs` | 9,988 right, none missing | 179,232 | 179,164 | 19,914 | none struck | 0 of 392,008 | 60 s |
+
+`upset_count` and `ram_corrected_count` matched the bench's prediction in
+every compared cycle of all three runs. The reset synchronizers are not part
+of `proc_core`, so these runs do not reach them.

@@ -81,8 +81,8 @@ Each figure names the run or bench that made it and the commit it was made on. T
 | Spy unit out of context, 120 MHz | not met | 99.7 to 104.5 MHz at grade 8, three seeds; 7,134 LUT4, 4,422 flip-flops, 16 DP16KD (runs/ooc-spy.md) | ea643e5 |
 | Pin-level bench | pass | tb/top: all 300 model frames decided right at exactly 8(k+1)+64 ticks, masks right, 18 failed probes cost 18 frames, no design assertion (CI top-bench step) | 185959a |
 | Four-state run (Icarus) | pass | no unknown control signal after each domain's reset, 34,133 samples (tb/fourstate) | 185959a |
-| Line coverage, five benches merged | met | 92.9 % of 2,716 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers (runs/coverage.md) | 16e900b |
-| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 13, launch at 8(k+1)+64; `netlist-bad` reports its changed frame alone (runs/netlist-smoke.md) | d22208e netlist, bench of this commit |
+| Line coverage, five benches merged | met | 93.0 % of 2,741 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers, the spy unit not included (runs/coverage.md) | a455ed1 |
+| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 19, launch at 8(k+1)+64; `netlist-bad` reports its changed frame alone (runs/netlist-smoke.md) | 9d5c200 netlist, 185959a bench |
 | Processing latency | met | decision written 117 proc cycles (1.30 us) after the frame's last bit is due; launch at L = 64 ticks (1.6 us) against 2.0 us (tb/proc) | 253c8c8 |
 | I/O shell with the edge-clock bridge, place and route | met | every clock met on four seeds (doc/clocks.rst) | 98aea3d |
 | LPF check against the pin plan, clock table and Trellis database | pass | tests/constraints | 2f145fc |
@@ -100,13 +100,13 @@ Each figure names the run or bench that made it and the commit it was made on. T
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **One seed of four misses timing, and the margins are thin.** On the four seeds of `make pnr TMR_REGIONS=0` (run 19), the committed seed 1 and seeds 2 and 3 meet every clock, but seed 1's left link clock has only 0.6 % to spare (120.7 MHz), and seed 4 misses link_clk_left (116.7 MHz) and proc_clk (82.4 MHz). The worst paths are routing between units: a link unit's voted reset into counter copies that the placer pulls towards the register map, and the cut store's host-port arbitration into the cut RAM's scrub address. Inside one link unit the state machine's timer and tap-walk logic is about ten LUT levels, which closes at 160 MHz alone but only just at 120 MHz in the full device. The same fixes gave three seeds of four in run 16 and one in run 18 (runs/pnr-full.md), so the result still depends on the seed. The lanes (15,423 LUTs), link units (11,266) and MAC (3,659) stay 1.4 to 2.1 times their estimates (doc/budget.rst).
-2. **The copies are placed in separate regions only at the cost of the clocks.** Three forms of the region constraint were tried on the whole design. Column stripes over all logic sites and over flip-flop sites both stalled nextpnr's annealing refinement (run 14), because a swap can push a copy out of its region, after which nextpnr's bel draw for it never ends (runs/regions.md). The form in `flow/pnr/tmr_regions.py` puts the copies on flip-flop sites of their stripes in every second row and holds every flip-flop that moves alone in a fourth region. It places and routes the whole design with every copy in its stripe, hold and crossings met (run 18, seed 1, 62 minutes), but link_clk_right falls to 61.7 MHz, eth_tx_clk to 74.8, link_clk_left to 99.5, eth_rx to 97.1 and proc_clk to 88.3 MHz (runs/regions.md). The timing runs are therefore made with `TMR_REGIONS=0`, and the region check fails on them (7,100 to 7,170 of 9,675 copy flip-flops outside their stripes). `make pnr` keeps the regions on.
+1. **One seed of four misses timing, and the margins are thin.** On the four seeds of `make pnr TMR_REGIONS=0` (run 19), the committed seed 1 and seeds 2 and 3 meet every clock, but seed 1's left link clock has only 0.6 % to spare (120.7 MHz), and seed 4 misses link_clk_left (116.7 MHz) and proc_clk (82.4 MHz). The worst paths are routing between units: a link unit's voted reset into counter copies that the placer pulls towards the register map, and the cut store's host-port arbitration into the cut RAM's scrub address. Inside one link unit the state machine's timer and tap-walk logic is about ten LUT levels, which closes at 160 MHz alone but only just at 120 MHz in the full device. Earlier versions of the design met every clock on three seeds of four (run 16) and on one (run 18, runs/pnr-full.md), so the result still depends on the seed. The lanes (15,423 LUTs), link units (11,266) and MAC (3,659) stay 1.4 to 2.1 times their estimates (doc/budget.rst).
+2. **The copies are placed in separate regions only at the cost of the clocks.** Three forms of the region constraint were tried on the whole design. Column stripes over all logic sites and over flip-flop sites both stalled nextpnr's annealing refinement (run 14), because a swap can push a copy out of its region, after which nextpnr's bel draw for it never ends (runs/regions.md). The form in `flow/pnr/tmr_regions.py` puts the copies on flip-flop sites of their stripes in every second row and holds every flip-flop that moves alone in a fourth region. It places and routes the whole design with every copy in its stripe, hold and crossings met (run 18, seed 1, 62 minutes), but link_clk_right falls to 61.7 MHz, eth_tx_clk to 74.8, link_clk_left to 99.5, eth_rx to 97.1 and proc_clk to 88.3 MHz (runs/regions.md). The timing runs are therefore made with `TMR_REGIONS=0`, and the region check fails on them (7,106 to 7,144 of 9,681 copy flip-flops outside their stripes in run 19). `make pnr` keeps the regions on.
 3. **Only one voter per triplicated bit survives synthesis.** read_slang flattens the design, so the flow keeps the three flip-flops apart with keep attributes and synthesis merges the three voters into one shared majority. The requirement that the copies stay distinct is met for the flip-flops; the plan's three voters per bit is not, because the library's three-voter register costs about 7.5 LUT4 per bit, which the device cannot afford (doc/budget.rst). The strict netlist check (tmr-check) is a listed miss; the shared-voter check must pass.
 4. **Lane tables use 14 EBRs per lane against the plan's 8**, because a 36-bit table with a scrub port takes two DP16KD in true dual-port mode; the device has EBRs to spare (99 of 208 used).
 5. **Link drift margin and plain link flags.** The link unit's walking flag, last-pair flag and run-close flag are plain flip-flops rebuilt every cycle, and an upset in the run-close flag in the one cycle it is read can write a wrong centre during training (doc/link.rst). In the CI run of the pin-level bench (drift 0.10 to 0.16 ps/us) each of 18 failed probes cost only its own frame. In 5,000-frame drift runs, frames lost beyond one per failed probe were 6 at 0.4 ps/us and 95 at 0.8 ps/us. `make -C tb/top hooks` fails on one frame: link 0 loses frame 696 as well as its failed probe frame 695, because the probe's failed verdict came after the next frame's first nibbles had been sampled at the probe tap, while doc/link.rst says that a failed probe costs one frame (at 0.128 ps/us, well below the 0.73 ps/us the probes can follow). The board's links are synchronous to the reference, so the physical drift is far slower; nothing has been measured on hardware.
 6. **Not built:** the connection of the spy and playback unit to the proc core, the register map and the latency ring (the unit itself is built and passes its own bench, doc/spy.rst; out of context it reaches 99.7 to 104.5 MHz against 120 and needs 7,134 LUT4 against the 1,200 of the requirements' estimate, runs/ooc-spy.md); host writes of the lane tables (status 1); the frame-number recovery from link tags after a relock; the switch of retained logic to the local oscillator during a reference loss (the clock selector exists in the library only; DCSC does not route in nextpnr 0.11.1); the system PLL reset control; MDIO (the PHY must come up from its strapped defaults at 1000 Mb/s); registers for the readout unit's dropped accepts and the MAC's bad-frame and dropped-request counts, which are flagged but not counted.
-7. **Not run:** the link-loss and reference-loss runs; a run past the 4,096-frame tag wrap after a link reset; upset injection outside the proc core (link, tick, ctrl, Ethernet and readout domains, the reset synchronizers and the register bridges); the independent link bench. Line coverage (commit 16e900b) and the netlist smoke test (run 13 netlist) were not run again on the latest commit.
+7. **Not run:** the link-loss and reference-loss runs; a run past the 4,096-frame tag wrap after a link reset; upset injection outside the proc core (link, tick, ctrl, Ethernet and readout domains, the reset synchronizers and the register bridges); the independent link bench.
 8. **Readout limits.** An event is read whole only when its accept latency is at most 472 ticks with the builder idle, or 192 ticks behind a full accept queue; later ones may come out empty although the accept latency register allows 504. The accept and reset command cross from tick in plain pulse synchronizers, and the tap frame numbers are unprotected, so one upset there can add or lose a command or misfile one cycle's ring writes. The ring epoch repeats after 16 proc resets. The event FIFO's EBR is read without its output register, which leaves about 1.7 ns of routing margin at 167 MHz (runs/ooc-readout.md).
 9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation. eth_rx compares the destination addresses byte by byte with the eth_tx address registers instead of a synchronized copy, so a frame that arrives while a guarded address write lands can be judged against a mix of the old and new address (doc/ethernet.rst).
 10. **Register map limits.** The count crossings' unprotected step registers can add one wrong step after an upset, and the tick unit's register done flag is a plain flip-flop, so an upset there stalls the tick bridge until a tick reset. The board number crosses to proc as a slowly changing level.

@@ -265,3 +265,13 @@ bench passed (tb/top 9,787 checks, tb/proc 10,374), and the merged total is
 | rtl/top/ctrl_unit.sv | 27 | 32 | 84.4 % |
 | rtl/top/trigger_top.sv | 16 | 16 | 100.0 % |
 | total | 2,524 | 2,716 | 92.9 % |
+
+## Rerun on commit a455ed1
+
+`make -C tb/top coverage-all COVERAGE_MIN=90` was run again after the voted
+reset, the fan-out copies, the lane lookup tables, the triplicated hold flag
+and the registered link status answers: 2,550 of 2,741 lines, 93.0 %, which
+meets 90 %. Every file kept its figure or rose except for the lines that the
+changes added. The spy unit (rtl/spy) is not in the design yet, so these
+five benches do not reach it; its own bench (tb/spy) was not measured for
+coverage.

@@ -137,3 +137,22 @@ converted and run with the committed targets:
 failure (9,497 passed, 1 failed) and exited with status 1. As before, the
 netlist run checks the decision pairs and their launch time, not the link
 masks or status, and timing is not simulated.
+
+## Rerun on the run 19 netlist
+
+The whole-design synthesis of run 19 (commit 9d5c200, whose RTL is that of
+the latest commit; SHA-256 43a57fc6...) was run with the same targets on the
+pin-level bench of commit 185959a, with six Verilator jobs:
+
+| Figure | Netlist |
+|---|---|
+| cells | 45,986 LUT4, 5,675 CCU2C, 48,312 TRELLIS_FF, 99 DP16KD, 32 MULT18X18D |
+| build | 783 s on six cores |
+| model frames | 40 passed, 0 failed |
+| idle frames | 9,457 passed, 0 failed |
+| launch | `8 (k + 1) + 64` for 13 of 13 frames with nonzero bits |
+| design assertions | 0 failed |
+| simulation | 282 s, 29.5 ms per frame |
+
+`make netlist-bad` again reported the changed byte of model frame 20 as the
+only failure (9,497 passed, 1 failed) and exited with status 1.

@@ -216,14 +216,26 @@ Frame timing
 ------------
 
 The link domain keeps its own triplicated frame counter, which holds the
-frame cycle and the two low bits of the local frame number. ``frame_toggle``
-passes through three voted two-stage synchronizers. In the cycle after the
-voted value changes, the frame cycle is 0 and the local frame number has
-counted up. This cycle is the local frame boundary ``B``. Two cycles later the
-local number is loaded from ``frame_number[1:0]``, which the tick domain
-changes together with the toggle. The slot needs no more bits, and the tag
-check on the proc side compares all 12. Without boundaries the counter runs
-on, 24 cycles per frame, so it stays right while the tick domain alone is in
+frame cycle and the two low bits of the local frame number. It counts 24
+cycles per frame by itself, and the cycle in which the frame cycle is 0 is the
+local frame boundary ``B``. ``frame_toggle`` passes through three voted
+two-stage synchronizers. The toggle changes on a tick edge, and nothing fixes
+the phase of the edge-clock divider to the tick clock, so a link edge can
+coincide with that tick edge. The voted value can then change on either of
+two neighbouring link cycles, and the choice can differ from frame to frame.
+
+The first change after a link reset aligns the counter: in the next cycle the
+frame cycle is 0 and the local frame number has counted up. After that, a
+change seen in frame cycle 22, 23 or 0 leaves the counter alone, so ``B``
+stays put however the synchronizer resolves. A change seen in any other cycle
+aligns the counter again. That happens only at a realignment of the tick
+domain (a change of the slot phase on the accept line, or a tick reset
+alone), which moves the boundary by whole ticks of three link cycles, so by
+two cycles or more. Two cycles after every change the local number is loaded
+from ``frame_number[1:0]``, which the tick domain changes together with the
+toggle, so it is in force from 1 to 3 cycles after ``B``. The slot needs no
+more bits, and the tag check on the proc side compares all 12. Without changes
+the counter runs on, so it stays right while the tick domain alone is in
 reset.
 
 A frame reaches the ring through one of three delays, chosen by the frame
@@ -284,10 +296,13 @@ frame ``k``, writes its first segment at ``B(k) + 9`` and closes its slot at
 ``B(k + 1) + 7``.
 
 A frame that arrives outside its window is written as the neighbouring frame
-and masked by the tag check. When consecutive frames take different paths,
-which happens only when the local boundary moves against the link, a frame
-that would start while a frame of a slower path is still open is not
-written, and its link is masked for that frame.
+and masked by the tag check. Consecutive frames of a link take different
+paths only when the local boundary moves against the link, at a realignment.
+Then a frame that would start while a frame of a slower path is still open is
+not written, and its link is masked for that frame. Two of the splits (frame
+cycles 3 and 4, and 19 and 20) lie inside the window, which is why ``B`` must
+not follow the synchronizer's resolution. A link at a split would otherwise
+change paths from frame to frame.
 
 Ring
 ----
@@ -339,8 +354,9 @@ Read window
 ~~~~~~~~~~~
 
 The proc side reads frame ``k`` in a copy of ten reads, one per proc cycle.
-Its sequencer sees tick boundary ``k + 1`` one or two proc cycles after it,
-is at frame cycle 12 in the next cycle and starts its frame six cycles later,
+Its sequencer is aligned to a toggle seen one or two proc cycles after tick
+boundary ``k + 1``, is at frame cycle 12 in the next cycle and starts its
+frame six cycles later,
 and the distributor raises ``read_enable`` in frame cycles 5 to 14. A read
 samples the record at the proc edge that ends its ``read_enable`` cycle, so a
 copy samples from 156 ns to 167 ns (18.7 to 20 link cycles) after tick

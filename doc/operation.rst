@@ -16,7 +16,12 @@ tick domain toggles a frame signal at every boundary and holds the frame
 number for the whole frame. Proc and the link domains synchronize the toggle,
 align their own triplicated frame counters to it, and sample the frame number
 two cycles after the synchronized edge, when it has been stable for at least
-one frame period less three cycles.
+one frame period less three cycles. A proc edge coincides with the tick edge
+of every boundary, and a link edge can, so a synchronizer can see the toggle
+on either of two neighbouring cycles.
+Once a counter is aligned, a toggle seen within one cycle of where the counter
+expects it leaves the counter alone, and only a realignment of the tick
+domain, which moves the boundary by whole ticks, aligns it again.
 
 In proc, frame ``k`` is copied into the frame register while frame ``k - 1``
 is on the finder buses. Its two finder passes take 18 cycles, each engine

@@ -3,14 +3,14 @@
 // An 18-cycle frame counter and the number of the frame on the finder buses,
 // both triplicated. The tick domain toggles frame_toggle at every frame
 // boundary and holds the new frame number for the whole frame. We align the
-// counter to the synchronized toggle, which lands on the same proc cycle every
-// frame because proc and tick come from one PLL, and count on by ourselves in
-// between. A boundary that lands elsewhere realigns the schedule and is
-// reported.
+// counter to the synchronized toggle and count on by ourselves in between.
+// Proc and tick come from one PLL with coinciding edges, so the toggle is seen
+// on one of two neighbouring cycles, and either is on time. A boundary that
+// lands further away realigns the schedule and is reported.
 module proc_sequencer
   import trigger_pkg::*;
 #(
-  // frame_cycle value in the cycle after the synchronized boundary is seen
+  // frame_cycle value in the cycle after an aligning boundary is seen
   parameter int SYNC_CYCLE = 12,
   // bus frame number = tick frame number at the boundary - FRAME_LAG
   parameter int FRAME_LAG = 3
@@ -87,7 +87,9 @@ module proc_sequencer
   logic        aligned_next;
   logic        on_time;
 
-  assign on_time = frame_cycle == 5'(SYNC_CYCLE - 1);
+  // A realignment to the other cycle of the pair would cut a frame to 17 or
+  // stretch it to 19 cycles under the frames in flight.
+  assign on_time = frame_cycle >= 5'(SYNC_CYCLE - 2) && frame_cycle <= 5'(SYNC_CYCLE);
 
   always_comb begin
     cycle_next   = frame_cycle == 5'(PROC_CYCLES_PER_FRAME - 1) ? 5'd0 : frame_cycle + 5'd1;
@@ -145,7 +147,7 @@ module proc_sequencer
   );
 
   initial begin
-    assert (SYNC_CYCLE + 2 < PROC_CYCLES_PER_FRAME)
+    assert (SYNC_CYCLE + 3 < PROC_CYCLES_PER_FRAME && SYNC_CYCLE >= 2)
       else $fatal(1, "the frame number reload must not straddle a wrap");
   end
 

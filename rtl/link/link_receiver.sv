@@ -504,9 +504,16 @@ module link_receiver
   assign verdict = at_sync;
 
   // frame boundary from the tick domain
+  // The toggle's edge and the sampling edge coincide nominally, so the
+  // synchronizer can resolve on either of two neighbouring cycles from frame
+  // to frame. Once the counter has been aligned, a toggle seen within one
+  // cycle of the counter's own wrap leaves the counter where it is, so the
+  // local boundary does not move with the resolution.
   logic       toggle_sync;
   logic       toggle_seen;
   logic       boundary;
+  logic       near_wrap;
+  logic       realign;
   logic [1:0] boundary_delay;
   logic       number_load;
 
@@ -518,6 +525,7 @@ module link_receiver
   end
 
   assign boundary    = toggle_sync ^ toggle_seen;
+  assign realign     = boundary && !(timing_valid && near_wrap);
   assign number_load = boundary_delay[1];
 
   // tap test of the active pair
@@ -1097,18 +1105,21 @@ module link_receiver
 
   // frame counter
   // Only the slot bits of the local frame number are kept, and the tag
-  // check of the proc side covers the rest. The wrap is flagged a cycle
-  // ahead. Only a boundary moves the cycle otherwise, and it clears the flag.
+  // check of the proc side covers the rest. The wrap and the cycles 22, 23
+  // and 0 around it are flagged a cycle ahead. Only a realignment moves the
+  // cycle otherwise, and it lands on cycle 0.
   logic frame_last;
 
-  always_ff @(posedge clk)
-    frame_last <= frame_cycle == 5'(FRAME_WORDS - 2) && !boundary;
+  always_ff @(posedge clk) begin
+    frame_last <= frame_cycle == 5'(FRAME_WORDS - 2) && !realign;
+    near_wrap  <= realign || frame_cycle >= 5'(FRAME_WORDS - 3);
+  end
 
   always_comb begin
     frame_cycle_next  = frame_last ? 5'd0 : frame_cycle + 5'd1;
     frame_local_next  = frame_last ? frame_local + 2'd1 : frame_local;
     timing_valid_next = timing_valid;
-    if (boundary) begin
+    if (realign) begin
       frame_cycle_next = '0;
       frame_local_next = frame_local + 2'd1;
     end
@@ -1120,8 +1131,8 @@ module link_receiver
 
   // ring slot
   // A frame goes into the slot of the local frame number in force when its
-  // word 0 leaves its delay, and that number is loaded two cycles after the
-  // local boundary. The delays put the first segment write of every frame in
+  // word 0 leaves its delay, and that number is in force from one to three
+  // cycles after the local boundary. The delays put the first segment write of every frame in
   // the window that doc/link.rst, Frame timing, derives. A word 0 at frame
   // cycle SLOT_SPLIT or later belongs to the next local frame and waits 16
   // cycles, or 9 from MID_FROM on. One before FAST_FROM waits 9 cycles and

@@ -175,6 +175,71 @@ module EHXPLLL #(
     if (running && $time - edge_time > period + period / 2) lose_lock();
   end
 
+  // Bench option +pll_late=INSTANCE:OUTPUT:PS moves every rising edge of one
+  // output (0 to 3 for CLKOP to CLKOS3) of the instances whose name contains
+  // INSTANCE by 0 or PS ps, drawn afresh for each edge from +pll_late_seed.
+  // The falling edge moves with its rising edge, so the high time is kept.
+  int          late_output = -1;
+  longint      late_ps = 0;
+  int unsigned late_state;
+
+  function automatic bit all_digits(string text);
+    if (text.len() == 0 || text.len() > 9) return 1'b0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9") return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin : late_option
+    string text;
+    string instance_name;
+    string output_text;
+    string ps_text;
+    int    first;
+    int    second;
+    int    seed;
+
+    seed = 1;
+    void'($value$plusargs("pll_late_seed=%d", seed));
+    late_state = 32'h6c8e9cf5 ^ seed;
+    if ($value$plusargs("pll_late=%s", text)) begin
+      first = -1;
+      second = -1;
+      for (int i = 0; i < text.len(); i++)
+        if (text[i] == ":") begin
+          if (first < 0) first = i;
+          else if (second < 0) second = i;
+          else second = text.len();
+        end
+      if (first < 1 || second < first + 2 || second >= text.len() - 1)
+        $fatal(1, "%m: +pll_late=%s must be INSTANCE:OUTPUT:PS", text);
+      instance_name = text.substr(0, first - 1);
+      output_text = text.substr(first + 1, second - 1);
+      ps_text = text.substr(second + 1, text.len() - 1);
+      if (!all_digits(output_text) || output_text.atoi() > 3 || !all_digits(ps_text) || ps_text.atoi() == 0)
+        $fatal(1, "%m: +pll_late=%s needs an output of 0 to 3 and a delay of at least 1 ps", text);
+      if (contains($sformatf("%m"), instance_name)) begin
+        late_output = output_text.atoi();
+        late_ps = ps_text.atoi();
+        if (!ENABLED[late_output]) $fatal(1, "%m: +pll_late=%s names a disabled output", text);
+        $display("pll_late: %m output %0d rising edges 0 or %0d ps late, seed %0d", late_output, late_ps, seed);
+      end
+    end
+  end
+
+  function automatic longint late_draw();
+    late_state ^= late_state << 13;
+    late_state ^= late_state >> 17;
+    late_state ^= late_state << 5;
+    return late_state[16] ? late_ps : 0;
+  endfunction
+
   // output dividers
   logic [3:0] level;
 
@@ -183,6 +248,9 @@ module EHXPLLL #(
     localparam longint PHASE = 8 * (CPHASE[o] - DIVIDER[o] + 1) + FPHASE[o] - FEEDBACK_PHASE;
 
     initial begin
+      longint late;
+
+      late = 0;
       level[o] = 1'b0;
       if (ENABLED[o]) forever begin
         longint first;
@@ -190,6 +258,7 @@ module EHXPLLL #(
         longint length;
         longint unit;
         longint due;
+        bit     rising;
 
         @(phase_edge);
         first  = edge_index * UNITS;
@@ -197,10 +266,16 @@ module EHXPLLL #(
         length = period;
         unit   = first + (((PHASE - first) % HALF) + HALF) % HALF;
         while (running && unit < first + UNITS) begin
-          due = start + ((unit - first) * length) / UNITS;
+          rising = ((((unit - PHASE) % (2 * HALF)) + 2 * HALF) % (2 * HALF)) == 0;
+          if (o == late_output && rising) late = late_draw();
+          due = start + ((unit - first) * length) / UNITS + late;
+
+          // A delayed edge past the next phase-detector edge would miss it.
+          if (late > 0 && due >= start + length)
+            $fatal(1, "%m: +pll_late of %0d ps moves an edge of output %0d past the next reference edge", late, o);
           if (due > $time) #(due - $time);
           if (!running) break;
-          level[o] = ((((unit - PHASE) % (2 * HALF)) + 2 * HALF) % (2 * HALF)) == 0;
+          level[o] = rising;
           unit += HALF;
         end
       end

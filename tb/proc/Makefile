@@ -17,6 +17,8 @@ FULL_MASKS ?= 10:1,40:4
 # of 2 puts the synchronized boundary in the first cycle after the release.
 RESETS ?= 90:95:2,150:156:2,240:244:9
 PLUSARGS ?=
+# seed of the per-frame draw of late tick toggles in the jitter run
+JITTER_SEED ?= 1
 # Verilator jobs, 0 for one per core
 JOBS ?= 0
 
@@ -65,15 +67,16 @@ VFLAGS = --binary --timing --assert -Wall -Wno-fatal -j $(JOBS) --timescale 1ps/
           --x-assign fast --x-initial unique -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
           -GTABLE_DIRECTORY='"$(GENERATED)"' --top-module tb_proc $(HERE)/bench.vlt
 
-.PHONY: run long build vectors ci bad-input self-test expect-fail clean $(SELF_TESTS) \
+.PHONY: run long build vectors ci jitter bad-input self-test expect-fail clean $(SELF_TESTS) \
         upsets upsets-registers upsets-pairs upsets-ci upsets-ci-registers upsets-build upsets-self-test \
         $(UPSET_SELF_TESTS)
 
-# CI: the run, the bad input, the self-test of the other checks and the
-# CI-sized upset runs with their self-test
+# CI: the run, the jitter run, the bad input, the self-test of the other
+# checks and the CI-sized upset runs with their self-test
 run: build upsets-build $(CI_FRAMES)
 	@failures=0; \
 	$(MAKE) --no-print-directory ci || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory jitter || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory bad-input || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory self-test || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory upsets-ci || failures=$$((failures + 1)); \
@@ -139,7 +142,7 @@ simulate:
 	  > $(RUN_DIR)/$(NAME).log 2>&1; status=$$?; end=$$(date +%s.%N); \
 	grep -E '^(FAIL|further|%Error|%Warning)|^     (expected|got)' $(RUN_DIR)/$(NAME).log | head -n 60; \
 	echo "simulator errors and warnings: $$(grep -cE '^%(Error|Warning)' $(RUN_DIR)/$(NAME).log)"; \
-	grep -E '^(reset |ring reads|bus passes|first finder|peak|A10|A7|tracks|model frames|idle frames|frames not|decisions missing|decision written|quiet|other checks|simulated|upset)' \
+	grep -E '^(reset |ring reads|bus passes|first finder|peak|A10|A7|tracks|model frames|idle frames|frames not|decisions missing|decision written|toggle jitter|quiet|other checks|simulated|upset)' \
 	  $(RUN_DIR)/$(NAME).log; \
 	awk -v s=$$start -v e=$$end 'BEGIN { printf "wall time %.1f s\n", e - s }'; \
 	echo "$(NAME): $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(RUN_DIR)/$(NAME).log || echo 'no summary line')"; \
@@ -149,6 +152,12 @@ simulate:
 ci: build $(CI_FRAMES)
 	$(MAKE) --no-print-directory simulate NAME=ci FRAMES=$(CI_FRAMES) \
 	  RUN_PLUSARGS="+resets=$(RESETS) $(PLUSARGS)"
+
+# The CI run with every tick toggle seen 0 or 1 cycle late, drawn per frame.
+# A toggle within a cycle of the counter must not realign the schedule.
+jitter: build $(CI_FRAMES)
+	$(MAKE) --no-print-directory simulate NAME=jitter FRAMES=$(CI_FRAMES) \
+	  RUN_PLUSARGS="+resets=$(RESETS) +toggle_jitter=$(JITTER_SEED) $(PLUSARGS)"
 
 # One decision byte changed in a copy of the CI vectors must fail as exactly
 # one more failure, reported for that frame, with a non-zero exit.
@@ -216,11 +225,12 @@ bad-window: build $(CI_FRAMES)
 	@$(MAKE) --no-print-directory expect-fail NAME=bad_window FRAMES=$(CI_FRAMES) \
 	  RUN_PLUSARGS="+ring_close_ns=300" EXPECT="ring read of frame"
 
-# the tick boundary moves one proc cycle later from frame 150 on; the
-# sequencer realigns and the datapath drops the frames in flight
+# The tick boundary moves two proc cycles later from frame 150 on, which is
+# outside the cycle either side that the sequencer takes as on time, so it
+# realigns and the datapath drops the frames in flight.
 bad-phase: build $(CI_FRAMES)
 	@$(MAKE) --no-print-directory expect-fail NAME=bad_phase FRAMES=$(CI_FRAMES) \
-	  RUN_PLUSARGS="+jump_frame=150" EXPECT="the proc sequencer realigned"
+	  RUN_PLUSARGS="+jump_frame=150 +jump_cycles=2" EXPECT="the proc sequencer realigned"
 
 # the tick stand-in presents frame number 150 again at the boundary of frame 151
 bad-number: build $(CI_FRAMES)
@@ -286,9 +296,12 @@ upsets-self-test: upsets-build $(CI_FRAMES)
 
 UPSET_EXPECT = $(MAKE) --no-print-directory expect-fail RUN_SIM=$(UPSET_SIM) RUN_DIR=$(UPSET_BUILD) FRAMES=$(CI_FRAMES)
 
-# two copies of the frame cycle register struck at once, which the vote can't mask
+# Two copies of the frame cycle register struck at once, which the vote can't
+# mask. The counter moves under the pass on the bus, so its words are wrong.
+# We look for that, because a move of one cycle is then kept as on time and
+# only a larger one is realigned at the next boundary.
 upsets-double: upsets-build $(CI_FRAMES)
-	@$(UPSET_EXPECT) NAME=upsets_double EXPECT="the proc sequencer realigned" \
+	@$(UPSET_EXPECT) NAME=upsets_double EXPECT="A10 bus, superlayer" \
 	  RUN_PLUSARGS="+resets=$(RESETS) +upsets=3 +upset_filter=sequencer.cycle_register +upset_copies=2"
 
 # one engine copy upset left out of the expected count

@@ -7,7 +7,7 @@ module tb_proc;
   localparam int FRAME_CYCLES = PROC_CYCLES_PER_FRAME;
   localparam int PAIRS = 10;
   localparam int PASS_CYCLES = 9;
-  localparam int TICK_START = 4;
+  localparam int TICK_START = 5;
   localparam int PEAK_WAIT = 200;
   localparam int TRACK_WAIT = 400;
   localparam int DECISION_SPAN = 11 * FRAME_CYCLES;
@@ -99,7 +99,9 @@ module tb_proc;
   int     correct_rate = 16;
   int     scrub_interval = 8;
   int     max_report = 40;
-  int     jump_frame = -1000000;
+  int     jump_frame = 1000000;
+  int     jump_cycles = 2;
+  int     toggle_jitter = 0;
   int     flip_frame = -1000000;
   int     repeat_frame = -1000000;
   int     stray_correction = -1;
@@ -250,11 +252,31 @@ module tb_proc;
 
   function automatic longint boundary_cycle(int n);
     return TICK_START + longint'(n - first_frame) * FRAME_CYCLES + toggle_cycle
-           + (n >= jump_frame ? 1 : 0);
+           + (n >= jump_frame ? jump_cycles : 0);
   endfunction
 
   function automatic longint boundary_ps(int n);
     return cycle_start_ps(boundary_cycle(n)) + toggle_delay_ps;
+  endfunction
+
+  // The synchronizer may resolve the toggle a cycle late, because the tick and
+  // proc edges coincide. We model that by a per-frame draw, hashed from the
+  // seed and the frame so it does not depend on the order of calls. The frame
+  // itself stays where it is, and so do the ring windows.
+  function automatic int toggle_late(int n);
+    int unsigned x;
+    if (toggle_jitter == 0) return 0;
+    x = int'(toggle_jitter) * 32'h9e3779b9 ^ int'(n) * 32'h85ebca6b;
+    x ^= x >> 16;
+    x *= 32'h7feb352d;
+    x ^= x >> 15;
+    x *= 32'h846ca68b;
+    x ^= x >> 16;
+    return int'(x[0]);
+  endfunction
+
+  function automatic longint toggle_at_cycle(int n);
+    return boundary_cycle(n) + toggle_late(n);
   endfunction
 
   task automatic wait_until_ps(longint at);
@@ -268,7 +290,7 @@ module tb_proc;
     tick_frame = first_frame - 1;
     tick_frame_number = number_of(tick_frame);
     for (int n = first_frame; n <= last_frame; n++) begin
-      wait_until_ps(boundary_ps(n));
+      wait_until_ps(cycle_start_ps(toggle_at_cycle(n)) + toggle_delay_ps);
       frame_toggle = ~frame_toggle;
       tick_frame_number = n == repeat_frame + 1 ? number_of(n - 1) : number_of(n);
       tick_frame = n;
@@ -284,19 +306,41 @@ module tb_proc;
     bit     hidden;
     longint assert_cycle;
     longint release_cycle;
+    int     aligned_frame;
   } reset_t;
 
   reset_t resets [$];
   longint quiet_until = 0;
 
+  // The sequencer aligns to the first toggle that its synchronizer passes on
+  // out of reset, two cycles after the toggle's own cycle.
+  function automatic void plan_resets();
+    foreach (resets[i]) begin
+      resets[i].assert_cycle = resets[i].assert_frame == first_frame - 1 ? 0
+                               : boundary_cycle(resets[i].assert_frame) + 5;
+      resets[i].release_cycle = boundary_cycle(resets[i].release_frame) + resets[i].release_offset;
+      resets[i].aligned_frame = resets[i].release_frame - 1;
+      while (toggle_at_cycle(resets[i].aligned_frame) + 2 < resets[i].release_cycle)
+        resets[i].aligned_frame++;
+    end
+  endfunction
+
+  // A late toggle at the alignment moves the whole schedule one cycle later
+  // until the next reset.
+  function automatic int schedule_late(longint now);
+    int late;
+    late = 0;
+    foreach (resets[i])
+      if (resets[i].release_cycle <= now) late = toggle_late(resets[i].aligned_frame);
+    return late;
+  endfunction
+
   task automatic apply_resets();
     foreach (resets[i]) begin
       longint assert_at;
       longint release_at;
-      assert_at = resets[i].assert_frame == first_frame - 1 ? 0 : boundary_cycle(resets[i].assert_frame) + 5;
-      release_at = boundary_cycle(resets[i].release_frame) + resets[i].release_offset;
-      resets[i].assert_cycle = assert_at;
-      resets[i].release_cycle = release_at;
+      assert_at = resets[i].assert_cycle;
+      release_at = resets[i].release_cycle;
       if (assert_at > 0) begin
         wait_until_ps(cycle_start_ps(assert_at) + 3700);
         reset = 3'b111;
@@ -321,7 +365,7 @@ module tb_proc;
   function automatic string release_note(reset_t r);
     string edge_name;
     for (int n = r.release_frame - 1; n <= r.release_frame + 1; n++)
-      if (boundary_cycle(n) + 2 == r.release_cycle) begin
+      if (toggle_at_cycle(n) + 2 == r.release_cycle) begin
         if ((n - first_frame) % 2 == 0) edge_name = "rising";
         else edge_name = "falling";
         return $sformatf("synchronized boundary %0d (toggle %s) in the first cycle after release", n, edge_name);
@@ -634,13 +678,13 @@ module tb_proc;
     // fixed place of the passes in the frame
     if (p.checked && p.pass == 0) begin
       int offset;
-      offset = int'(now - boundary_cycle(p.frame + 1));
+      offset = int'(now - boundary_cycle(p.frame + 1)) - schedule_late(now);
       if (pass_offset < 0 && offset >= 0) begin
         pass_offset = offset;
         pass_offset_frame = p.frame;
       end else if (offset != pass_offset) begin
         report($sformatf("frame %0d: first finder pass %0d cycles after its last bit was due, not %0d as in frame %0d",
-                         p.frame, offset, pass_offset, pass_offset_frame));
+                         p.frame, offset + schedule_late(now), pass_offset + schedule_late(now), pass_offset_frame));
         bus_word_bad = 1'b1;
       end
     end
@@ -892,6 +936,7 @@ module tb_proc;
 
   // decisions
   int     decision_offset = -1;
+  int     decision_late = 0;
   int     decision_offset_frame;
   int     decision_passed = 0;
   int     decision_failed = 0;
@@ -927,13 +972,14 @@ module tb_proc;
     end
     decided[f] = int'(now);
 
-    offset = int'(now - boundary_cycle(f + 1));
+    offset = int'(now - boundary_cycle(f + 1)) - schedule_late(now);
+    if (schedule_late(now) > 0) decision_late = 1;
     if (decision_offset < 0) begin
       decision_offset = offset;
       decision_offset_frame = f;
     end else if (offset != decision_offset) begin
       report($sformatf("frame %0d: decision written %0d cycles after its last bit was due, not %0d as in frame %0d",
-                       f, offset, decision_offset, decision_offset_frame));
+                       f, offset + schedule_late(now), decision_offset + schedule_late(now), decision_offset_frame));
       good = 1'b0;
     end
 
@@ -1428,6 +1474,8 @@ module tb_proc;
     void'($value$plusargs("scrub_interval=%d", scrub_interval));
     void'($value$plusargs("max_report=%d", max_report));
     void'($value$plusargs("jump_frame=%d", jump_frame));
+    void'($value$plusargs("jump_cycles=%d", jump_cycles));
+    void'($value$plusargs("toggle_jitter=%d", toggle_jitter));
     void'($value$plusargs("flip_frame=%d", flip_frame));
     void'($value$plusargs("repeat_frame=%d", repeat_frame));
     void'($value$plusargs("stray_correction=%d", stray_correction));
@@ -1450,6 +1498,9 @@ module tb_proc;
     if (toggle_cycle < 0 || toggle_cycle >= FRAME_CYCLES) $fatal(1, "+toggle_cycle must be 0 to 17");
     if (toggle_delay_ps < 1 || toggle_delay_ps >= PERIOD_PS - 1000)
       $fatal(1, "+toggle_delay_ps must keep the toggle clear of the next edge");
+    // The realignment at a jump would have to be predicted from both draws.
+    if (toggle_jitter != 0 && jump_frame < 1000000) $fatal(1, "+toggle_jitter and +jump_frame exclude each other");
+    if (jump_cycles < 1 || jump_cycles >= FRAME_CYCLES) $fatal(1, "+jump_cycles must be 1 to 17");
 
     load(frames_path);
     $display("%s: %0d frames, %0d preamble, %0d postamble", frames_path, frame_count, preamble, postamble);
@@ -1474,6 +1525,7 @@ module tb_proc;
     first_frame = -preamble;
     last_frame = frame_count + postamble;
     end_cycle = boundary_cycle(last_frame) + 2 * FRAME_CYCLES;
+    plan_resets();
     schedule_ready = 1'b1;
 
     apply_resets();
@@ -1554,6 +1606,41 @@ module tb_proc;
 `endif
     if (realign_count > 0) scalar_failed++;
     else scalar_passed++;
+
+    // toggle jitter as the aligned sequencer sees it
+    if (toggle_jitter != 0) begin
+      int drawn_late;
+      int early;
+      int on_time;
+      int late;
+      drawn_late = 0;
+      early = 0;
+      on_time = 0;
+      late = 0;
+      for (int n = first_frame; n <= last_frame; n++) begin
+        longint seen;
+        int     epoch;
+        drawn_late += toggle_late(n);
+        seen = toggle_at_cycle(n) + 2;
+        epoch = -1;
+        foreach (resets[i]) if (resets[i].release_cycle <= seen) epoch = i;
+        if (epoch < 0 || n <= resets[epoch].aligned_frame) continue;
+        if (epoch + 1 < resets.size() && seen >= resets[epoch + 1].assert_cycle) continue;
+        case (toggle_late(n) - toggle_late(resets[epoch].aligned_frame))
+          -1: early++;
+          0: on_time++;
+          default: late++;
+        endcase
+      end
+      $display("toggle jitter: %0d of %0d boundaries a cycle late, seen by the aligned sequencer %0d early, %0d on time, %0d late",
+               drawn_late, last_frame - first_frame + 1, early, on_time, late);
+      if (early == 0 || late == 0) begin
+        scalar_failed++;
+        report("toggle jitter gave no early or no late toggle, try another seed");
+      end else begin
+        scalar_passed++;
+      end
+    end
     if (quiet_failed > 0) scalar_failed++;
     else scalar_passed++;
     if (peak_latency < 0 || track_latency[0] < 0 || track_latency[1] < 0) begin
@@ -1585,10 +1672,13 @@ module tb_proc;
     if (decision_offset >= 0) begin
       int latency_ns;
       int ticks;
-      latency_ns = int'(((longint'(decision_offset) + 1) * PERIOD_PS - longint'(toggle_delay_ps) + 999) / 1000);
+      latency_ns = int'(((longint'(decision_offset + decision_late) + 1) * PERIOD_PS - longint'(toggle_delay_ps) + 999)
+                        / 1000);
       ticks = (latency_ns + 200 + TICK_NS - 1) / TICK_NS;
       $display("decision written %0d cycles (%0d ns) after the frame's last bit is due, L of at least %0d ticks with one frame for the crossing",
-               decision_offset, latency_ns, ticks);
+               decision_offset + decision_late, latency_ns, ticks);
+      if (decision_late > 0)
+        $display("decision written one cycle earlier while the sequencer is aligned to a toggle that was not late");
       if (ticks > LATENCY_LIMIT_NS / TICK_NS) begin
         scalar_failed++;
         report($sformatf("decision latency needs L = %0d ticks, above %0d", ticks, LATENCY_LIMIT_NS / TICK_NS));

@@ -7,10 +7,11 @@ module clock_monitor #(
   parameter longint SPAN_PS      = 1,
   parameter longint TOLERANCE_PS = 0
 ) (
-  input  wire clock,
-  input  wire enable,
-  output int  edges,
-  output int  errors
+  input  wire    clock,
+  input  wire    enable,
+  input  longint late_ps,
+  output int     edges,
+  output int     errors
 );
 
   longint times [$];
@@ -30,11 +31,11 @@ module clock_monitor #(
         span = times[CYCLES] - times[0];
         void'(times.pop_front());
         edges++;
-        if (span > SPAN_PS + TOLERANCE_PS || span < SPAN_PS - TOLERANCE_PS) begin
+        if (span > SPAN_PS + TOLERANCE_PS + late_ps || span < SPAN_PS - TOLERANCE_PS - late_ps) begin
           errors++;
           if (errors <= 5)
             $display("FAIL clock %s: %0d periods took %0d ps at %0t ps, expected %0d +- %0d",
-                     NAME, CYCLES, span, $time, SPAN_PS, TOLERANCE_PS);
+                     NAME, CYCLES, span, $time, SPAN_PS, TOLERANCE_PS + late_ps);
         end
       end
     end

@@ -33,6 +33,15 @@
     end
   end
 
+  // A PLL output moved by +pll_late may be that much off its grid.
+  function automatic longint system_late(int output_index);
+    return dut.clocks.system_pll.late_output == output_index ? dut.clocks.system_pll.late_ps : 0;
+  endfunction
+
+  function automatic longint local_late(int output_index);
+    return dut.clocks.local_pll.late_output == output_index ? dut.clocks.local_pll.late_ps : 0;
+  endfunction
+
   // Every clock of the system PLL repeats exactly every 100 ns. The Ethernet
   // clocks repeat with the oscillator, which is a few ppm off 40 ns.
   localparam int MONITORS = 8;
@@ -42,34 +51,51 @@
   int monitor_errors [MONITORS];
 
   clock_monitor #(.NAME("proc"), .CYCLES(9), .SPAN_PS(100000)) proc_monitor (
-    .clock(dut.clocks.proc_clk), .enable(clocks_settled), .edges(monitor_edges[0]), .errors(monitor_errors[0]));
+    .clock(dut.clocks.proc_clk), .enable(clocks_settled),
+    .late_ps(system_late(1)), .edges(monitor_edges[0]), .errors(monitor_errors[0]));
   clock_monitor #(.NAME("tick"), .CYCLES(4), .SPAN_PS(100000)) tick_monitor (
-    .clock(dut.clocks.tick_clk), .enable(clocks_settled), .edges(monitor_edges[1]), .errors(monitor_errors[1]));
+    .clock(dut.clocks.tick_clk), .enable(clocks_settled),
+    .late_ps(system_late(2)), .edges(monitor_edges[1]), .errors(monitor_errors[1]));
   clock_monitor #(.NAME("eclk_left"), .CYCLES(24), .SPAN_PS(100000)) eclk_left_monitor (
-    .clock(dut.clocks.eclk_left), .enable(clocks_settled), .edges(monitor_edges[2]), .errors(monitor_errors[2]));
+    .clock(dut.clocks.eclk_left), .enable(clocks_settled),
+    .late_ps(system_late(0)), .edges(monitor_edges[2]), .errors(monitor_errors[2]));
   clock_monitor #(.NAME("eclk_right"), .CYCLES(24), .SPAN_PS(100000)) eclk_right_monitor (
-    .clock(dut.clocks.eclk_right), .enable(clocks_settled), .edges(monitor_edges[3]), .errors(monitor_errors[3]));
+    .clock(dut.clocks.eclk_right), .enable(clocks_settled),
+    .late_ps(system_late(0)), .edges(monitor_edges[3]), .errors(monitor_errors[3]));
   clock_monitor #(.NAME("link_clk_left"), .CYCLES(12), .SPAN_PS(100000)) link_left_monitor (
-    .clock(dut.clocks.link_clk_left), .enable(clocks_settled), .edges(monitor_edges[4]),
+    .clock(dut.clocks.link_clk_left), .enable(clocks_settled), .late_ps(system_late(0)), .edges(monitor_edges[4]),
     .errors(monitor_errors[4]));
   clock_monitor #(.NAME("link_clk_right"), .CYCLES(12), .SPAN_PS(100000)) link_right_monitor (
-    .clock(dut.clocks.link_clk_right), .enable(clocks_settled), .edges(monitor_edges[5]),
+    .clock(dut.clocks.link_clk_right), .enable(clocks_settled), .late_ps(system_late(0)), .edges(monitor_edges[5]),
     .errors(monitor_errors[5]));
   clock_monitor #(.NAME("eth_tx"), .CYCLES(5), .SPAN_PS(40000), .TOLERANCE_PS(4)) eth_tx_monitor (
-    .clock(dut.clocks.eth_tx_clk), .enable(clocks_settled), .edges(monitor_edges[6]), .errors(monitor_errors[6]));
+    .clock(dut.clocks.eth_tx_clk), .enable(clocks_settled),
+    .late_ps(local_late(0)), .edges(monitor_edges[6]), .errors(monitor_errors[6]));
   clock_monitor #(.NAME("eth_tx90"), .CYCLES(5), .SPAN_PS(40000), .TOLERANCE_PS(4)) eth_tx90_monitor (
-    .clock(dut.clocks.eth_tx_clk90), .enable(clocks_settled), .edges(monitor_edges[7]),
+    .clock(dut.clocks.eth_tx_clk90), .enable(clocks_settled), .late_ps(local_late(1)), .edges(monitor_edges[7]),
     .errors(monitor_errors[7]));
 
   // phases
+  int tick_late_edges = 0;
+
   always @(posedge dut.clocks.tick_clk)
     if (clocks_settled) begin
       tick_edges++;
-      if ($time != last_ref_rise) begin
+      tick_late_edges += $time != last_ref_rise;
+      if ($time < last_ref_rise || $time > last_ref_rise + system_late(2)) begin
         tick_errors++;
         if (tick_errors <= 5) $display("FAIL tick clock rose at %0t ps, reference at %0t ps", $time, last_ref_rise);
       end
     end
+
+  // link clock phase against the reference, for the frame timing cases
+  longint link_phase [2][$];
+
+  always @(posedge dut.clocks.link_clk_left)
+    if (clocks_settled && link_phase[0].size() < 3) link_phase[0].push_back(floor_mod($time, TICK_PS));
+
+  always @(posedge dut.clocks.link_clk_right)
+    if (clocks_settled && link_phase[1].size() < 3) link_phase[1].push_back(floor_mod($time, TICK_PS));
 
   always @(posedge dut.clocks.eth_tx_clk) last_eth_tx_rise = $time;
 
@@ -98,7 +124,14 @@
       item({"clock ", MONITOR_NAMES[i]}, monitor_edges[i] > 0 && monitor_errors[i] == 0,
            $sformatf("%0d spans checked, %0d wrong", monitor_edges[i], monitor_errors[i]));
     item("tick clock on reference edges", tick_edges > 0 && tick_errors == 0,
-         $sformatf("%0d edges, %0d off", tick_edges, tick_errors));
+         $sformatf("%0d edges, %0d off, %0d of them late by up to %0d ps", tick_edges, tick_errors, tick_late_edges,
+                   system_late(2)));
+    if (link_phase[0].size() == 3)
+      $display("clocks: link_clk_left rises %0d, %0d and %0d ps after a reference edge", link_phase[0][0],
+               link_phase[0][1], link_phase[0][2]);
+    if (link_phase[1].size() == 3)
+      $display("clocks: link_clk_right rises %0d, %0d and %0d ps after a reference edge", link_phase[1][0],
+               link_phase[1][1], link_phase[1][2]);
     item("eth_tx90 2 ns after eth_tx", eth90_edges > 0 && eth90_errors == 0,
          $sformatf("%0d edges, %0d off", eth90_edges, eth90_errors));
     item("rgmii_txc 2 ns after eth_tx", txc_edges > 0 && txc_errors == 0,

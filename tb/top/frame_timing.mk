@@ -31,13 +31,39 @@ SHIFT_DELAYS_2 ?= -49000,-31000,-13000,6000,24000,42000
 SHIFT_DELAYS_3 ?= -24000,-11000,2000,16000,29000,42000
 SHIFT_PLUSARGS := +readout_check +drift_ps_per_us=0 +drift_span_ps=0
 
-.PHONY: clean-eye early-resync phase-shift frame-timing
+# Toggle resolution: one system PLL output drawn 0 or N ps late at every
+# rising edge, so that a synchronizer of frame_toggle takes the toggle at one
+# clock edge or the next, at random from frame to frame. The split runs start
+# the edge-clock dividers one edge later, so the link clocks rise on the tick
+# edges as they can in the device, and draw the tick clock 1 ps late. The
+# midway run keeps the link clocks half a link cycle (4,166 ps) after the tick
+# edges, where the bench starts them otherwise, and draws the tick clock
+# 4,167 ps late. The proc clock rises on every fourth tick edge and is drawn
+# 1 ps late. Links sit around the fast/middle split (tick_split, midway_split),
+# the slow/middle split (slow_split) or over the whole window (proc_spread).
+# Pair skew is kept below 0.4 ns, so every pair's last bit comes within
+# 0.4 ns of its link delay, and the six delays of a split cover 7.5 of the
+# 8.33 ns of a link cycle. The divider phase moves the local boundary and the
+# word register by the same half link cycle, so the splits lie at the same
+# arrivals at both phases.
+TOGGLE_EVENTS ?= 200
+TOGGLE_CASES ?= tick_split slow_split midway_split proc_spread
+TOGGLE_TICK_LATE ?= +clkdivf_phase=1 +pll_late=system_pll:2:1
+TOGGLE_MIDWAY_LATE ?= +pll_late=system_pll:2:4167
+TOGGLE_PROC_LATE ?= +pll_late=system_pll:1:1
+TOGGLE_FAST_DELAYS ?= 500,2000,3500,5000,6500,8000
+TOGGLE_SLOW_DELAYS ?= -66000,-64400,-62800,-61200,-59600,-58000
+TOGGLE_SPREAD_DELAYS ?= -96000,-80000,-40000,-20000,20000,44000
+TOGGLE_PLUSARGS := $(CLEAN_PLUSARGS) +jitter_ps=15 +skew_bits=0 +pll_late_seed=$(SEED)
+
+.PHONY: clean-eye early-resync phase-shift toggle-jitter frame-timing
 
 frame-timing:
 	@failures=0; \
 	$(MAKE) --no-print-directory clean-eye || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory early-resync || failures=$$((failures + 1)); \
 	$(MAKE) --no-print-directory phase-shift || failures=$$((failures + 1)); \
+	$(MAKE) --no-print-directory toggle-jitter || failures=$$((failures + 1)); \
 	echo "top bench frame timing: $$failures step(s) failed"; \
 	test $$failures -eq 0
 
@@ -91,6 +117,39 @@ phase-shift: build-top
 	failures=0; for pid in $$pids; do wait $$pid || failures=$$((failures + 1)); done; \
 	for ticks in $(SHIFT_TICKS); do cat $(BUILD)/shift_$$ticks.summary; done; \
 	echo "phase-shift: $$failures of $(words $(SHIFT_TICKS)) runs failed"; \
+	test $$failures -eq 0
+
+# A run that asks for a late PLL output fails unless the model took it. A
+# split run fails unless some link saw its synchronized toggle at two frame
+# cycles of its own counter, and the proc run unless the proc sequencer did.
+toggle-jitter: build-top
+	$(MAKE) --no-print-directory stimulus NAME=toggle_jitter EVENTS_NOW=$(TOGGLE_EVENTS) PREAMBLE_NOW=$(PREAMBLE)
+	@pids=""; for case in $(TOGGLE_CASES); do \
+	  case $$case in \
+	    tick_split) late="$(TOGGLE_TICK_LATE)"; delays=$(TOGGLE_FAST_DELAYS); watch="link [0-5]";; \
+	    slow_split) late="$(TOGGLE_TICK_LATE)"; delays=$(TOGGLE_SLOW_DELAYS); watch="link [0-5]";; \
+	    midway_split) late="$(TOGGLE_MIDWAY_LATE)"; delays=$(TOGGLE_FAST_DELAYS); watch="link [0-5]";; \
+	    proc_spread) late="$(TOGGLE_PROC_LATE)"; delays=$(TOGGLE_SPREAD_DELAYS); watch="proc";; \
+	    *) echo "toggle-jitter: unknown case $$case"; exit 1;; \
+	  esac; \
+	  ln -sfn toggle_jitter $(BUILD)/toggle_$$case; \
+	  { $(MAKE) --no-print-directory simulate SIM=$(TOP_SIM) NAME=toggle_$$case \
+	      PLUSARGS="$(TOGGLE_PLUSARGS) $$late +link_delay_ps=$$delays $(PLUSARGS)"; status=$$?; \
+	    log=$(BUILD)/toggle_$$case.log; \
+	    pll=$$(echo "$$late" | sed -n 's/.*+pll_late=[^:]*:\([0-3]\):.*/\1/p'); \
+	    grep -E "^(pll_late|clkdivf_phase|clocks|proc toggle):" $$log; \
+	    if test -n "$$pll" && ! grep -qE "^pll_late: .* output $$pll rising edges" $$log; then \
+	      echo "toggle_$$case: no PLL output took $$late"; status=1; \
+	    fi; \
+	    if ! grep -qE "^$$watch toggle: frame cycle [0-9]+ in [0-9]+, " $$log; then \
+	      echo "toggle_$$case: the $${watch% *} toggle was seen at one frame cycle only"; status=1; \
+	    fi; \
+	    exit $$status; } > $(BUILD)/toggle_$$case.summary 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failures=0; for pid in $$pids; do wait $$pid || failures=$$((failures + 1)); done; \
+	for case in $(TOGGLE_CASES); do cat $(BUILD)/toggle_$$case.summary; done; \
+	echo "toggle-jitter: $$failures of $(words $(TOGGLE_CASES)) runs failed"; \
 	test $$failures -eq 0
 
 $(TOP_SIM) $(SHELL_SIM) $(ORACLE_SIM): $(HERE)/timing_cases.svh

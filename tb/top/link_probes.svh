@@ -115,6 +115,55 @@
       end
   end
 
+  // Frame cycle of the local frame in which word 0 of each model frame sits
+  // in the word register. A link whose local boundary moves against it shows
+  // two neighbouring cycles.
+  int word_cycles [LINKS][24];
+
+  initial
+    for (int link = 0; link < LINKS; link++)
+      for (int cycle = 0; cycle < 24; cycle++) word_cycles[link][cycle] = 0;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_word_probe
+    always @(posedge dut.g_link[link].link_clk)
+      if (links_running() && dut.g_link[link].link_unit.trained && dut.g_link[link].link_unit.receiver.at_sync
+          && frame_now() >= 0 && frame_now() <= frames && dut.g_link[link].link_unit.receiver.frame_cycle < 24)
+        word_cycles[link][dut.g_link[link].link_unit.receiver.frame_cycle]++;
+  end
+
+  // Frame cycle of each receiver's own counter, and of the proc sequencer's,
+  // in the cycle where the synchronized frame_toggle changes. Two cycles show
+  // that the synchronizer resolved differently from frame to frame, whether or
+  // not the counter followed it.
+  int toggle_cycles [LINKS][24];
+  int proc_toggle_cycles [24];
+
+  initial begin
+    for (int link = 0; link < LINKS; link++)
+      for (int cycle = 0; cycle < 24; cycle++) toggle_cycles[link][cycle] = 0;
+    for (int cycle = 0; cycle < 24; cycle++) proc_toggle_cycles[cycle] = 0;
+  end
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_toggle_probe
+    always @(posedge dut.g_link[link].link_clk)
+      if (links_running() && dut.g_link[link].link_unit.trained && dut.g_link[link].link_unit.receiver.boundary
+          && frame_now() >= 0 && frame_now() <= frames && dut.g_link[link].link_unit.receiver.frame_cycle < 24)
+        toggle_cycles[link][dut.g_link[link].link_unit.receiver.frame_cycle]++;
+  end
+
+  always @(posedge dut.proc_clk)
+    if (loaded && dut.processing.sequencer.boundary && frame_now() >= 0 && frame_now() <= frames
+        && dut.processing.sequencer.frame_cycle < 18)
+      proc_toggle_cycles[dut.processing.sequencer.frame_cycle]++;
+
+  function automatic string histogram(int counts [24]);
+    string text;
+    text = "";
+    for (int cycle = 0; cycle < 24; cycle++)
+      if (counts[cycle] > 0) text = {text, text == "" ? "" : ", ", $sformatf("%0d in %0d", cycle, counts[cycle])};
+    return text == "" ? "never seen" : text;
+  endfunction
+
   // Bench frame of a 12-bit frame number seen now, taken as the nearest one
   // to the frame the number is expected for.
   function automatic longint frame_now();
@@ -151,6 +200,12 @@
           $display("FAIL frame mask of frame number %0d seen in frame %0d", dut.processing.copied_frame, now);
       end
     end
+
+  // proc schedule realignments during the model frames
+  int realignments = 0;
+
+  always @(posedge dut.proc_clk)
+    if (loaded && dut.proc_realign && frame_now() >= 0 && frame_now() < frames) realignments++;
 
   // decision writes, in ticks after the frame's last bit is due
   always @(posedge dut.proc_clk)
@@ -282,10 +337,32 @@
          $sformatf("last at %0.1f us, frame 0 at %0.1f us", last_trained / 1.0e6, tick_time(0) / 1.0e6));
     $display("frame masks: %0d model frames seen, copied %0d to %0d frames after their own",
              masks_seen, copy_lag_min, copy_lag_max);
+
+    // frames lost per link
+    for (int link = 0; link < LINKS; link++) begin
+      int lost;
+      lost = 0;
+      for (int k = 0; k < frames; k++)
+        lost += seen_mask[k + preamble][7:6] == 2'b00 && seen_mask[k + preamble][link]
+                && !control[k + preamble][32 + link];
+      $display("frame masks: link %0d masked in %0d of %0d model frames beyond the model's mask", link, lost, frames);
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      string cycles;
+      cycles = "";
+      for (int cycle = 0; cycle < 24; cycle++)
+        if (word_cycles[link][cycle] > 0)
+          cycles = {cycles, cycles == "" ? "" : ", ", $sformatf("%0d in %0d", cycle, word_cycles[link][cycle])};
+      $display("link %0d word 0: frame cycle %s", link, cycles == "" ? "never seen" : cycles);
+    end
+    for (int link = 0; link < LINKS; link++)
+      $display("link %0d toggle: frame cycle %s", link, histogram(toggle_cycles[link]));
+    $display("proc toggle: frame cycle %s", histogram(proc_toggle_cycles));
     item("frame masks in place", masks_misplaced == 0 && masks_seen == frames,
          $sformatf("%0d of %0d model frames, %0d out of place", masks_seen, frames, masks_misplaced));
     $display("processing: decision bytes written %0.2f to %0.2f ticks after the frame's last bit, launched at %0d",
              write_ticks_min, write_ticks_max, latency);
+    $display("processing: %0d realignments of the schedule during the model frames", realignments);
     begin
       int once;
       once = 0;

@@ -23,6 +23,17 @@ rising edge of a fixed cycle, and presents the number of the tick frame that
 begins there. Boundary `n` is where frame `n - 1`'s last bit is due. Idle
 frames (no segments) run before frame 0 of the file and after its last frame.
 
+Because the tick and proc edges coincide, the sequencer's synchronizer can see
+the toggle in either of two neighbouring cycles, decided afresh in every frame.
+With `+toggle_jitter=SEED` the stand-in toggles one cycle late in a random half
+of the frames, drawn from a hash of the seed and the frame number. The frame
+itself does not move, so the ring windows stay where they are. The sequencer
+aligns to the first toggle that it sees after a reset, and when that toggle was
+late, the bench expects the passes and decisions one cycle later until the next
+reset. Every later toggle is then one cycle early, on time or one cycle late
+for the counter, and none of them may realign the schedule. The run prints how
+many of each it offered and fails when there were no early or no late ones.
+
 Six ring read ports stand in for `link_ring`. A read request with address
 `{frame[1:0], pair}` is answered three cycles later with `read_valid`, the two
 segments of that superlayer and the slot's good flag, as the ring's read
@@ -74,6 +85,7 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | Target | What it does |
 |---|---|
 | `ci` | the CI vectors: 220 mixed events with six masked-link frames, then 80 full-occupancy events with two, as 300 frames, and three proc resets (`RESETS`) |
+| `jitter` | the `ci` run with `+toggle_jitter=$(JITTER_SEED)` |
 | `bad-input` | the CI vectors with one decision byte changed, which must fail as exactly one more failure, reported for that frame |
 | `self-test` | the cases below, each of which must exit non-zero with the failure named |
 | `long` | 10,000 mixed events with nine masked-link frames and one reset |
@@ -84,7 +96,7 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `upsets-self-test` | the upset cases below |
 | `build`, `upsets-build`, `vectors`, `clean` | the two simulators, the vectors again, the outputs |
 
-`run` builds both simulators and runs `ci`, `bad-input`, `self-test`,
+`run` builds both simulators and runs `ci`, `jitter`, `bad-input`, `self-test`,
 `upsets-ci`, `upsets-ci-registers` and `upsets-self-test`.
 
 | Case | Bad input | Failure looked for |
@@ -93,7 +105,7 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `bad-track` | one track's z0 changed in a copy | track mismatch of that slot |
 | `bad-segment` | every valid segment of frame 120 served with one bit flipped | A10 bus of frame 120 |
 | `bad-window` | the bench takes the slots to close 300 ns after the last bit | ring read outside its window |
-| `bad-phase` | the tick boundary moves one cycle later from frame 150 on | decision offset |
+| `bad-phase` | the tick boundary moves two cycles later from frame 150 on | the sequencer realigns |
 | `bad-number` | the tick stand-in presents frame number 150 twice | decision written again |
 | `bad-hidden-reset` | a reset that the completeness check is not told about | no decision written |
 | `bad-count` | `read_corrected` raised once without a read | correction count |
@@ -102,7 +114,7 @@ compared, nor are passes in flight at a reset or at the end of the run.
 
 | Upset case | Bad input or expectation | Failure looked for |
 |---|---|---|
-| `upsets-double` | two copies of the sequencer's frame cycle register struck at once, three times | the sequencer realigns |
+| `upsets-double` | two copies of the sequencer's frame cycle register struck at once, three times | A10 bus word of the pass under way |
 | `upsets-skip-count` | 20 engine copy upsets, one left out of the expected count | `upset_count` |
 | `upsets-skip-correction` | 20 table upsets, one write-back left out of the expected count | `ram_corrected_count` |
 | `upsets-ram-double` | 20 table upsets of two bits in one word | `ram_uncorrectable_count` |
@@ -115,6 +127,7 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `SEED`, `FULL_SEED` | 1, 2 | model seeds of the mixed and full-occupancy parts |
 | `MIXED_EVENTS`, `FULL_EVENTS` | 220, 80 | sizes of the two parts |
 | `MIXED_MASKS`, `FULL_MASKS`, `LONG_MASKS` | see the Makefile | `frame:link` pairs masked by the model |
+| `JITTER_SEED` | 1 | seed of the `jitter` run |
 | `RESETS`, `LONG_RESETS` | `90:95:2,150:156:2,240:244:9`, `5000:5006:2` | `assert_frame:release_frame:offset[:skew[:hidden]]` |
 | `LONG_EVENTS` | 10000 | events of the long run |
 | `PLUSARGS` | | more bench options for `ci`, `long` and the upset runs |
@@ -129,12 +142,14 @@ compared, nor are passes in flight at a reset or at the end of the run.
 | `+frames=` | | frame file, required |
 | `+preamble=`, `+postamble=` | 16, 14 | idle frames before and after the file |
 | `+toggle_cycle=`, `+toggle_delay_ps=` | 0, 4000 | phase of the tick boundary |
+| `+toggle_jitter=` | 0 | seed of the late toggles, 0 for none |
 | `+ring_close_ns=`, `+ring_open_ns=` | 135, -50 | slot window, from the last bit and from boundary `k + 4` |
 | `+correct_rate=` | 16 | one ring word in this many carries a correction flag |
 | `+scrub_interval=` | 8 | cycles between `scrub_step` pulses |
 | `+max_report=` | 40 | `FAIL` lines printed |
 | `+debug_cycles=` | 0 | print the read port for the first cycles |
 | `+flip_frame=`, `+repeat_frame=`, `+jump_frame=`, `+stray_correction=`, `+reset_extend=` | | the bad inputs of the self-test |
+| `+jump_cycles=` | 2 | cycles by which the boundary moves at `+jump_frame` |
 | `+upsets=` | 0 | upsets to inject (upset build only) |
 | `+upset_seed=` | 1 | seed of the draw and of the upset cycles |
 | `+upset_kinds=` | 31 | kinds drawn from, a sum of 1 (register copies), 2 (synchronizer chains), 4 (reset synchronizer chains), 8 (RAM words) and 16 (table words) |
@@ -194,17 +209,21 @@ reported as overwritten and is not expected in the count.
 | `ci` | 300 + 31 idle | 266 model and 22 idle, all right, none missing | 4,800 | 4,668 | 612 | 0.6 s |
 | `long` | 10,000 + 31 idle | 9,988 model and 22 idle, all right, none missing | 160,256 | 160,188 | 20,038 | 20 s |
 | `upsets` | 10,000 + 1,217 idle | 9,988 model and 1,208 idle, all right, none missing | 179,232 | 179,164 | 22,410 | 37 to 59 s |
+| `jitter` | 300 + 31 idle | 266 model and 22 idle, all right, none missing | 4,800 | 4,668 | 612 | 1.9 s |
 | `upsets-ci` | 300 + 1,217 idle | 266 model and 1,208 idle, all right, none missing | 23,776 | 23,644 | 2,984 | 7 s |
 
-The decision is written 117 proc cycles (about 1.31 us) after the frame's
-last bit is due, so `L` must be at least 61 ticks. Ring reads fall between
-157 and 266 ns after the last bit for every toggle phase tried, 22 ns inside
-the assumed window. `peak_valid` is high 32 cycles after the first bus cycle
-of its pass and the tracks 70 (A10) and 73 (A7) cycles after it. Verilator
-builds the bench in about two minutes on 15 cores, about one minute of it to
-verilate. The upset build took 183 s with one job per core and 214 s with
-three. The counts of the upset runs are recorded in Upset injection in the
-proc domain.
+The decision is written 117 proc cycles (about 1.31 us) after the frame's last
+bit is due, so `L` must be at least 61 ticks. After an alignment to a late
+toggle it is written at 118 cycles (1.32 us), which needs no larger `L`. With
+seed 1 the `jitter` run offers the aligned sequencer 48 toggles one cycle
+early, 156 on time and 106 one cycle late. Ring reads fall between 157 and 266
+ns after the last bit for every toggle phase tried, 22 ns inside the assumed
+window, and up to 274 ns in the `jitter` run. `peak_valid` is high 32 cycles
+after the first bus cycle of its pass and the tracks 70 (A10) and 73 (A7)
+cycles after it. Verilator builds the bench in about two minutes on 15 cores,
+about one minute of it to verilate. The upset build took 183 s with one job
+per core and 214 s with three. The counts of the upset runs are recorded in
+Upset injection in the proc domain.
 
 ## Known issues
 
@@ -212,7 +231,7 @@ proc domain.
   The receiver of `rtl/link` has no stated figure for it.
 - These checks have not been seen to fail on a bad input: a missing or an
   extra `peak_valid` or `track_valid` at the learned latency (`bad-phase`
-  shows the track side only), a frame read but never put on the bus, a pass
+  shows missing ones only), a frame read but never put on the bus, a pass
   with no frame read, `bus_valid` low inside a pass, a decision for a frame
   that has not ended, a decision write in reset and the 80-tick latency
   limit. `ram_uncorrectable_count` is seen to fail only in the upset build

@@ -135,7 +135,8 @@ frames), and the default preamble is 9,500 frames.
 | `make clean-eye` | `trigger_top`, 60 model frames with clean bit boundaries and no drift, at jitter 0 and 15 ps, where no probe may fail and no frame be bad or masked |
 | `make early-resync` | `trigger_top`, three early and three late links and a resync in mid-run at frame numbers 1301, 2442 and 700 |
 | `make phase-shift` | `trigger_top`, the accept slots moved 1, 2 and 3 ticks later, through the realignment to the new launch grid |
-| `make frame-timing` | `clean-eye`, `early-resync` and `phase-shift` |
+| `make toggle-jitter` | `trigger_top`, 200 model frames with the tick or proc clock drawn late at random edges, links at the path splits at both link clock phases or spread over the window, where no frame may be bad or masked |
+| `make frame-timing` | `clean-eye`, `early-resync`, `phase-shift` and `toggle-jitter` |
 
 `run`, `hooks` and `drift-sweep` share one simulator, so they must not be
 started side by side while it is out of date. `make run` fails with a message
@@ -176,6 +177,55 @@ link arrives inside the window against both grids, `25 S` ns earlier against
 the new one. Launches with the enable off must be zero: from the boundary
 after the loss, until the 16th boundary after the realignment. A frame next to
 either end may show either value, and no design assertion may fire.
+
+`make toggle-jitter` moves the resolution of a `frame_toggle` synchronizer
+from frame to frame. With `+pll_late=INSTANCE:OUTPUT:PS` the PLL model puts
+every rising edge of one output (0 to 3 for CLKOP to CLKOS3) of the instances
+whose name contains `INSTANCE` either on its grid or `PS` ps late, drawn from
+`+pll_late_seed` (1 unless given, and the target passes `SEED`). The falling
+edge moves with it, and the clock checks allow that output `PS` ps. A
+malformed value stops the run.
+
+In the device nothing ties the edge-clock dividers to the tick clock, and a
+divider can start on either of the two edge-clock edges in a link cycle.
+Which one it is depends only on where the edge clock is when STOP falls, and
+in the bench the reference and the oscillator start at the same times in
+every run, so the start sequence always releases STOP at the same point. At
+the default clock offsets that puts the link clocks 4,166 ps after the tick
+edges.
+With `+clkdivf_phase=1` the divider model lets the first edge after reset go
+by, so the link clocks rise on the tick edges, and any other value than 0 or
+1 stops the run. At that phase a link edge coinciding with a tick edge takes
+the new toggle, because the divided clock rises a delta cycle after the tick
+clock, and a tick clock 1 ps late leaves the toggle to the next link edge.
+The proc clock rises on every fourth tick edge, where it always takes the
+old toggle, and drawn 1 ps late it takes the new one.
+
+| Run | Link clock phase | Clock drawn late | Last bit against the boundary |
+|---|---|---|---|
+| `toggle_tick_split` | on the tick edges | tick, 1 ps | +0.5 to +8 ns, 1.5 ns apart |
+| `toggle_slow_split` | on the tick edges | tick, 1 ps | -66 to -58 ns, 1.6 ns apart |
+| `toggle_midway_split` | 4,166 ps after them | tick, 4,167 ps | +0.5 to +8 ns, 1.5 ns apart |
+| `toggle_proc_spread` | 4,166 ps after them | proc, 1 ps | -96, -80, -40, -20, +20 and +44 ns |
+
+Pair skew is held below 0.4 ns (`+skew_bits=0`), so each link's last bit
+comes within 0.4 ns of its `+link_delay_ps`. The six links of a split run
+cover 7.5 ns of the 8.33 ns link cycle, so some of them have word 0 at the
+frame cycle where the path changes, whatever the exact delays inside the
+receiver. The divider phase moves the local boundary and the word register
+by the same half link cycle, so the splits lie at the same arrivals at both
+phases. The midway run covers the phase that the other frame timing runs use.
+
+Each run has 200 model frames with the checks of `clean-eye`, so a frame
+lost on any link fails it. The bench prints for every link the model frames
+masked beyond the model's mask, the frame cycles at which word 0 was in the
+word register and the frame cycles of its own counter at which the
+synchronized toggle changed, the same for the proc sequencer, and the proc
+schedule's realignments. A split run also fails when no link saw the toggle
+at two frame cycles, the proc run when the proc sequencer did not, and a run
+fails when no PLL took its `+pll_late`. These checks do not depend on whether
+the design moves its boundary with the toggle. The four runs go side by side
+and take about a minute each.
 
 With `+readout_check` the bench decodes the RGMII transmit pins and checks
 the readout event of every accepted model frame, and of the marked frames
@@ -334,6 +384,8 @@ Results).
 | `RESYNC_NUMBERS`, `RESYNC_DELAYS`, `RESYNC_ACCEPTS` | see above | frame numbers at the resync, link phases and accepted frames of `make early-resync` |
 | `SHIFT_FRAME`, `SHIFT_TICKS`, `SHIFT_ACCEPTS`, `SHIFT_IGNORED` | -40, 1 2 3, see above | first moved slot, moves, accepted frames and frames of ignored accepts of `make phase-shift` |
 | `SHIFT_DELAYS_1` to `SHIFT_DELAYS_3` | | link phases for each move |
+| `TOGGLE_CASES`, `TOGGLE_EVENTS` | all four, 200 | runs and model frames of `make toggle-jitter` |
+| `TOGGLE_TICK_LATE`, `TOGGLE_MIDWAY_LATE`, `TOGGLE_PROC_LATE` | see above | clock options of its runs |
 | `PROC_RESET` | | `frame:ticks`, proc reset from tick `8 frame + 3` |
 | `REF_STOP` | | `frame:ticks`, reference held low from tick `8 frame + 3` |
 | `PLUSARGS` | | bench options below |
@@ -370,7 +422,7 @@ TRELLIS_IO, and its tristate test does not build in Verilator.
 |---|---|---|
 | `EHXPLLL` | outputs on a grid of eighth VCO periods, re-anchored on every input edge, feedback output aligned to CLKI, `CPHASE = DIV - 1` is zero phase, LOCK after `+pll_lock_cycles`, outputs low and LOCK low after two missing input edges or while RST is enabled and high | dynamic phase shift, standby wake, lock time of the data sheet, duty cycle of odd dividers (always 50%) |
 | `ECLKSYNCB` | STOP taken on the falling edge, output gated low | stop latency of the device |
-| `CLKDIVF` | divide by 2, first rising edge after RST drives the output high | `DIV = "3.5"`, ALIGNWD (stops the simulation) |
+| `CLKDIVF` | divide by 2, first rising edge after RST drives the output high, the second with `+clkdivf_phase=1` | `DIV = "3.5"`, ALIGNWD (stops the simulation) |
 | `ECLKBRIDGECS` | select between the two inputs | glitch-free switching |
 | `DELAYF` | 128 taps of 25 ps, a step on each falling edge of MOVE, LOADN loads `DEL_VALUE`, CFLAG at the end in the DIRECTION given | other `DEL_MODE` values, tap spread with process and temperature |
 | `IDDRX2F` | samples on both ECLK edges, Q0 the earliest of four, presented on SCLK | ALIGNWD (stops the simulation), setup and hold |
@@ -416,6 +468,7 @@ without the build, their runs side by side:
 | `clean-eye`, jitter 0 and 15 ps | 9,554 passed, 0 failed each, no failed probe or bad frame | 0 |
 | `early-resync`, numbers 1301, 2442 and 700 | 9,640 passed, 0 failed each, frame 0 unmasked and read out with mask 0 | 0 |
 | `phase-shift`, 1, 2 and 3 ticks | 9,672 to 9,673 passed, 0 failed each, decisions, masks and readout right | 0 |
+| `toggle-jitter`, four runs | 9,694 passed, 0 failed each, no link masked beyond the model, no realignment, toggle seen at link frame cycles 22 and 23 (93 and 108 times) or proc cycles 11 and 12 (96 and 105) | 0 |
 
 The drift sweep below was not rerun with the present bench.
 

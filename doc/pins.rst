@@ -244,6 +244,32 @@ ns, 0.57 ns (setup) and 0.47 ns (hold) remain over its 1.0 ns limits (TsetupR
 and TholdR). A PHY that adds its own transmit delay would put the TXC edge
 near the next data change, so its transmit delay must be off.
 
+Floorplan
+---------
+
+Each link unit is placed in a box of logic sites next to its own pins, and
+the rest of the design outside the six boxes. ``flow/pnr/link_regions.py``
+makes the boxes before placement. On each side it splits the rows of logic
+sites into three equal bands, gives them to the three links in the order of
+their pin rows, and widens the boxes from the edge inwards until each holds
+1.35 times its link's LUTs, flip-flops and LUT RAM write cells, and its two
+block RAMs. Every logic and block RAM cell is constrained, the link units to
+their boxes and everything else to the remainder, because nextpnr's placer
+swaps two cells without checking the displaced one against its region. Cells
+that the packer ties together (a carry chain with its unnamed end cells, a
+flip-flop and the LUT that drives it, a LUT RAM and its write cell) take the
+link of their named cells.
+
+On the whole design of run 27 (runs/pnr-full.md) the boxes are 14 columns
+wide, at x 2 to 15 on the left and 111 to 124 on the right, with rows 2 to 32
+for links 2 and 5, 33 to 62 for links 0 and 3 and 63 to 93 for links 1 and 4.
+They are 64 to 70 % full and the remainder 79 %. Without the boxes, a link
+unit's training and probe control, about ten LUT levels, was spread over 20
+to 55 rows on some seed of every run, which cost the link clock its target.
+
+The boxes are made only when the copy regions are off (``TMR_REGIONS=0``),
+because the two scripts do not combine (README, known issue 2).
+
 Checking the constraints
 ------------------------
 

@@ -87,6 +87,8 @@ Each figure names the run or bench that made it and the commit it was made on. T
 | Pin-level bench | pass | tb/top: all 300 model frames decided right at exactly 8(k+1)+64 ticks, masks right, no design assertion (CI top-bench step) | e6e3323 |
 | Pin-level hooks run | fails on one frame | 3,199 of 3,200 model frames right with planted CRC errors and a dropped link; link 0 loses frame 696 beside its failed probe frame 695 (known issue 5) | e6e3323 |
 | Link frame timing at the pins | pass | `make -C tb/top frame-timing`: clean bit boundaries (jitter 0 and 15 ps, no drift) with no failed probe, bad or masked frame; three early and three late links through a resync at frame numbers 1301, 2442 and 700, frame 0 decided from all six links and read out with mask 0; the accept slots moved 1 to 3 ticks, no read-while-write assertion, decisions and readout as doc/link.rst and doc/decision.rst give (CI top-frame-timing step) | e6e3323 |
+| Frame toggle resolution at the pins | pass | `make -C tb/top toggle-jitter`: the tick or proc clock drawn 0 or 1 ps late per edge (or 4,167 ps at the bench's other divider phase), six links around each path split; 0 of 200 frames masked beyond the model's mask on every link and no realignment of the proc schedule, against 50 and 51 masked frames on the links at the splits and 102 realignments on 76b686e (runs/frame-timing.md, CI top-frame-timing step) | 499d9a1 |
+| Frame toggle resolution at the proc core | pass | `make -C tb/proc jitter`: every toggle 0 or 1 proc cycle late at random, 10,375 checks passed, against 5,089 failures and 168 realignments on 76b686e (CI proc-bench step) | 499d9a1 |
 | Reset command against waiting events | pass | `make -C tb/top reset-command`: 30 trials of twelve accepts five frames apart with a reset command over every point of an event; every event the MAC had not taken is discarded and the first event after the command carries counter 0; 10 self tests caught (CI top-reset-command step) | e6e3323 |
 | Upset injection at the pins | pass | `make -C tb/top upsets-ci`: 400 upsets in the ctrl unit, the power-on register, the edge-clock start, the RAM count registers, the domain upset counters and the tick commands, and 40 decision buffer upsets, with no decision, readout word, reset or mask changed and every register upset and buffer correction counted; 300 upsets in one 8-bit domain count all counted; 6 self tests caught (CI top-upsets step). `make -C tb/top upsets-long`: 20,000 upsets and 1,000 buffer upsets over 10,000 model frames, 19,603 register upsets and 1,000 corrections counted as predicted, the 269 datagrams as without upsets; the target fails on model frames 696 and 3502, which the run without upsets loses too (known issue 5) | e6e3323 |
 | Accept and decision registers in IOLOGIC | pass | `scripts/check_io_registers.py` on the packed netlist: the accept sample and the four decision output registers (asynchronous clear) sit in the IOLOGIC of their pads (CI io-registers step) | e6e3323 |
@@ -125,3 +127,4 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 12. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents, and so are the clock-network delay (1.5 to 3.5 ns), the PLL phase and jitter and the board skews of the external budgets (doc/pins.rst, External timing). The hold check assumes no skew on the primary clock network, which nextpnr does not model, and takes the Trellis minimum delays, whose process, voltage and temperature corner is not documented; the worst slack is 0.317 ns (run 22), so a skew above that would fail (doc/clocks.rst).
 13. **Limits of the routed checks.** The crossings through dual-clock memories (link rings, readout FIFO, Ethernet buffers, decision buffer LUT RAM) have no routed delay and rest on their protocols, crossings that start at a pin or a PLL lock output are not in the list, and crossings are not hold-checked. Where a unit document gives no bound, the list's bound is derived (one destination cycle for a synchronized bit, two for a held payload) and says so (`flow/crossings.txt`).
 14. **External timing budgets.** The RGMII receive budget is not met: with the PHY's receive clock delay on, as ethernet.rst asks, the data hold at the IDDRX1F misses by up to 2.65 ns over the assumed 1.5 to 3.5 ns clock-network delay, and with it off the setup side fails outside 1.0 to 2.7 ns. A delay on the five receive inputs in their IOLOGIC would center the window, and the design has none. The accept line's window (stable 0.7 to 4.8 ns after the rising reference edge at the pins) is a requirement on the global trigger, whose figures are not known, so that budget is open. Both budgets also assume that the system PLL puts the tick edge on the reference edge, which has not been confirmed (doc/pins.rst).
+15. **A double upset in a frame counter can leave it one cycle off.** The link and proc frame counters take a toggle within one cycle of their own wrap as on time, so that the boundary does not follow the synchronizer's resolution (doc/link.rst, Frame timing). Two copies of one counter struck at once, which the vote cannot mask, can therefore move the counter by one cycle for good, until the next reset or realignment, where before the next boundary repaired it. In proc that moves the schedule a cycle against the tick, which the read window and the decision buffer's crossing rule still cover for the default L; in a link unit it can move the ring path of a link at a split once. Single upsets are masked as before. `make -C tb/proc upsets-double` shows the wrong bus words of such a strike.

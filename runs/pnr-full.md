@@ -739,6 +739,52 @@ x=57 (4.31 ns, then 3.46 ns to the flip-flops), and seed 3's right-side ring
 write, from the ring word register through the SECDED encoder to a ring
 EBR placed 95 columns away. Hold, crossings and the bitstream passed.
 
+## Run 25: frame counters that keep their boundary
+
+Commit 499d9a1 (run 22's RTL with the link receiver and proc sequencer
+taking a toggle within one cycle of their wrap as on time): 47,518 LUT4,
+5,779 CCU2C, 51,064 flip-flops, 99 DP16KD, 32 MULT18X18D; packed into 63,598
+logic cells (76 %). Four seeds side by side, `TMR_REGIONS=0`.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 117.4 | 117.8 | 127.9 | 109.5 |
+| link_clk_right | 120 | 133.7 | 129.1 | 127.7 | 134.8 |
+| proc_clk | 90 | 96.3 | 90.7 | 99.5 | 98.0 |
+| eth_tx_clk | 125 | 156.3 | 135.5 | 152.9 | 145.4 |
+| rgmii_rxc (eth_rx) | 125 | 172.6 | 165.9 | 166.8 | 177.9 |
+| tick_clk | 40 | 109.4 | 108.8 | 106.8 | 94.8 |
+| osc_clk (ctrl) | 25 | 71.2 | 71.2 | 73.7 | 73.9 |
+
+Only seed 3 met every clock. The change added a handful of LUTs to the
+link frame counter and the proc sequencer, none of them on a reported path.
+Seeds 1 and 2 failed on the link status read, from a receiver's voted
+active pair through its taps multiplexer and the side's link select into
+`link_registers`' answer register, with one net across 55 rows (3.29 ns,
+(8,84) to (6,29)). Seed 4 failed inside link 1's receiver, from the voted tap
+through the walker's decisions back into the tap register, about ten LUT
+levels spread over rows 50 to 79 (9.13 ns). Hold (worst 0.359 ns),
+crossings and the bitstream passed on every seed; the region check failed
+as before (7,783 to 7,855 of 10,611 copy flip-flops outside their stripes).
+
+## Run 26: link status registered before the link select
+
+`link_registers` took the status and taps of its three links into plain
+registers before the link select (47,643 LUT4, 5,770 CCU2C, 51,382
+flip-flops). link_clk_left then missed on all four seeds: 116.8, 113.3, 109.6
+and 94.4 MHz. The status read left the reports, but three seeds failed on
+the receiver's tap and walker loop of run 25's seed 4, and seed 2 on the
+receiver's training timer, each with the link's logic spread over 20 to 50
+rows; seed 4's tap register sat at row 25 and its walker at rows 51 to 74
+(10.6 ns). Every other clock met, hold and crossings passed. The change was
+not kept.
+
+Runs 22 to 26 show the cause plainly. The link unit's training and probe
+control is about ten LUT levels deep, closes at 160 MHz alone, and fails at
+120 MHz whenever the placer spreads one receiver over more than about 20
+rows, which happens on a different receiver and path with every small
+change of the netlist. Nothing in the flow kept a link unit together.
+
 ## Release: the RTL of run 22
 
 The three timing changes of runs 23 and 24 each met their out-of-context

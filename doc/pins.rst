@@ -247,28 +247,25 @@ near the next data change, so its transmit delay must be off.
 Floorplan
 ---------
 
-Each link unit is placed in a box of logic sites next to its own pins, and
-the rest of the design outside the six boxes. ``flow/pnr/link_regions.py``
-makes the boxes before placement. On each side it splits the rows of logic
-sites into three equal bands, gives them to the three links in the order of
-their pin rows, and widens the boxes from the edge inwards until each holds
-1.35 times its link's LUTs, flip-flops and LUT RAM write cells, and its two
-block RAMs. Every logic and block RAM cell is constrained, the link units to
-their boxes and everything else to the remainder, because nextpnr's placer
-swaps two cells without checking the displaced one against its region. Cells
-that the packer ties together (a carry chain with its unnamed end cells, a
-flip-flop and the LUT that drives it, a LUT RAM and its write cell) take the
-link of their named cells.
+Only the pins are fixed by the constraints. The timing runs leave the
+logic to nextpnr's placer without regions, and the copy regions of the
+protection document are applied only on request (README, known issue 2).
 
-On the whole design of run 27 (runs/pnr-full.md) the boxes are 14 columns
-wide, at x 2 to 15 on the left and 111 to 124 on the right, with rows 2 to 32
-for links 2 and 5, 33 to 62 for links 0 and 3 and 63 to 93 for links 1 and 4.
-They are 64 to 70 % full and the remainder 79 %. Without the boxes, a link
-unit's training and probe control, about ten LUT levels, was spread over 20
-to 55 rows on some seed of every run, which cost the link clock its target.
-
-The boxes are made only when the copy regions are off (``TMR_REGIONS=0``),
-because the two scripts do not combine (README, known issue 2).
+``flow/pnr/link_regions.py`` (``LINK_REGIONS=1``) keeps each link unit in a
+box of logic sites next to its own pins and every other logic and block RAM
+cell outside the boxes. On each side it splits the rows of logic sites into
+three equal bands, gives them to the three links in the order of their pin
+rows, and widens the boxes from the edge inwards until each holds 1.35 times
+its link's LUTs, flip-flops and LUT RAM write cells and its two block RAMs.
+Cells that the packer ties together (a carry chain with its unnamed end
+cells, a flip-flop and the LUT that drives it, a LUT RAM and its write cell)
+take the link of their named cells. The link unit is picked by cell name, and
+synthesis names some shared logic after a link unit, among it part of the
+proc register read multiplexer and of the link status read, which the boxes
+then pull across the die. In run 27 (runs/pnr-full.md) the boxes were 14
+columns wide and 64 to 70 % full, the remainder 79 % full, and proc fell to
+74 to 79 MHz while the link clocks did not reach 120 MHz, so the script is
+off by default.
 
 Checking the constraints
 ------------------------

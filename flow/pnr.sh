@@ -26,10 +26,10 @@ if [ "${TMR_REGIONS:-1}" = 1 ]; then
     PRE_PLACE="--pre-place flow/pnr/tmr_regions.py"
 fi
 
-# Without the copy regions, every link unit is kept in a box next to its pins
-# (runs/pnr-full.md, run 27). The two region scripts are not combined.
-LINK_REGIONS=${LINK_REGIONS:-$((1 - ${TMR_REGIONS:-1}))}
-if [ "$LINK_REGIONS" = 1 ]; then
+# LINK_REGIONS=1 keeps every link unit in a box next to its pins. It cost proc
+# its target in run 27 (runs/pnr-full.md) and is off by default. The two
+# region scripts are not combined.
+if [ "${LINK_REGIONS:-0}" = 1 ]; then
     [ -z "$PRE_PLACE" ] || { echo "pnr: LINK_REGIONS=1 needs TMR_REGIONS=0" >&2; exit 1; }
     PRE_PLACE="--pre-place flow/pnr/link_regions.py"
 fi

@@ -785,22 +785,52 @@ control is about ten LUT levels deep, closes at 160 MHz alone, and fails at
 rows, which happens on a different receiver and path with every small
 change of the netlist. Nothing in the flow kept a link unit together.
 
-## Release: the RTL of run 22
+## Run 27: link units in boxes next to their pins
 
-The three timing changes of runs 23 and 24 each met their out-of-context
-figures but gained nothing on link_clk_left, the clock that limits the whole
-design, which met on one seed of four in both runs against three of four in
-run 22. Each failing seed failed on a different placement of link logic. The
-release RTL is therefore that of run 22 again (commit e6e3323, whose RTL
-tree is byte-identical to run 22's; the netlist that CI synthesized from it
-has the same SHA-256 as run 22's, 9f573e64a11a...), with seeds 1, 3 and 4
-meeting every clock and seed 2 missing link_clk_left by 0.2 MHz. The crossing check was
-repeated on the four routed seeds of run 22 with the present
-`flow/crossings.txt` (its reason column changed after the run) and passed.
+Run 25's netlist (same SHA-256 as CI's synthesis of c90a451) with
+`flow/pnr/link_regions.py`: each link unit in a box of 14 columns by about
+30 rows next to its pins, 64 to 70 % full, and every other cell outside the
+boxes, 79 % full. The first two attempts did not finish. With a margin of 1.8
+the static placer's overlap grew again from 21 % to 31 %, and with 1.35 its
+strict legalisation ran for 13 minutes without end, as HeAP stopped with no
+legal site for a cell, because the packer's unnamed carry-chain cells and
+LUT-paired flip-flops had been given other regions than the cells they are
+tied to. With those groups kept together all four seeds placed and routed:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 116.0 | 115.0 | 112.4 | 113.3 |
+| link_clk_right | 120 | 119.2 | 121.3 | 116.6 | 119.0 |
+| proc_clk | 90 | 79.1 | 74.2 | 73.9 | 76.8 |
+| eth_tx_clk | 125 | 157.7 | 157.3 | 140.3 | 153.3 |
+| rgmii_rxc (eth_rx) | 125 | 174.4 | 164.3 | 168.1 | 180.2 |
+| tick_clk | 40 | 112.9 | 109.8 | 104.4 | 110.5 |
+| osc_clk (ctrl) | 25 | 74.2 | 73.5 | 71.8 | 72.5 |
+
+The boxes made things worse. The script picks a cell's link by its name, and
+synthesis names some shared logic after a link unit: seed 1's proc path runs
+from the proc register bridge through LUTs named after link 3's and link 1's
+ring (`read_slot_good`) at (111,37) and (15,63), part of the proc register
+read multiplexer, back to the bridge at (57,49), with 4.94 and 2.59 ns nets
+(12.6 ns). The link status read likewise crossed three boxes. The remainder
+at 79 % also left the proc logic less room. `LINK_REGIONS` is therefore off
+by default; the script stays, with its tests, for a later attempt that would
+assign cells by their connections rather than their names.
+
+## Release: the RTL of run 25
+
+The release RTL is that of commit 499d9a1 (run 25), and its layout of record
+is run 25 without any region constraint. Seed 3 meets every clock, the
+committed seed 1 and seed 2 miss link_clk_left (117.4 and 117.8 MHz) and seed
+4 misses it at 109.5 MHz. Hold, crossings and the bitstream pass on all four
+seeds. So the release does not meet the rule of every clock on the committed
+seed and one other. Runs 26 and 27 were the attempts made on this RTL, after
+the three of runs 23 and 24 on the RTL before it, and none of them moved the
+link clock's closure from one seed to the next.
 
 ## Placement picture
 
-`runs/placement.png` shows the routed whole design of run 22, seed 1, drawn
+`runs/placement.png` shows the routed whole design of run 25, seed 1, drawn
 by `scripts/placement_png.py` with one pixel block per tile, coloured by the
 unit that owns most of its cells: link units green on the left and right
 banks, finder engines red, lanes blue, frame register and sequencer yellow,

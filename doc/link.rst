@@ -356,8 +356,8 @@ Read window
 The proc side reads frame ``k`` in a copy of ten reads, one per proc cycle.
 Its sequencer is aligned to a toggle seen one or two proc cycles after tick
 boundary ``k + 1``, is at frame cycle 12 in the next cycle and starts its
-frame six cycles later,
-and the distributor raises ``read_enable`` in frame cycles 5 to 14. A read
+frame six cycles later, and the distributor raises ``read_enable`` in frame
+cycles 5 to 14. A read
 samples the record at the proc edge that ends its ``read_enable`` cycle, so a
 copy samples from 156 ns to 167 ns (18.7 to 20 link cycles) after tick
 boundary ``k + 1`` for its first read and from 256 ns to 267 ns (30.7 to 32

@@ -59,7 +59,7 @@ committed seed.
 
 ## Status
 
-Each figure names the run or bench that made it and the commit it was made on. The release RTL is that of commit 499d9a1, the frame counters that keep their boundary while the toggle synchronizer alternates. The place-and-route figures come from run 25 on that RTL, and the CI figures from c90a451, which has the same RTL (its synthesized netlist has the same SHA-256 as run 25's); later commits change documents, run records and the default of the link-box option only. Rows marked e6e3323 or earlier were checked there and again, where a CI step covers them, by the CI run of c90a451. The coverage figure and the netlist smoke test come from the RTL before the mend (76b686e) and were not repeated.
+Each figure names the run or bench that made it and the commit it was made on. The release RTL is that of commit 499d9a1, the frame counters that keep their boundary while the toggle synchronizer alternates. The place-and-route figures come from run 25 on that RTL, and the CI figures from c90a451 and d4cccc9, which have the same RTL (the synthesized netlist has the same SHA-256 as run 25's); later commits change documents, run records and the default of the link-box option only. Rows marked e6e3323 or earlier were checked there and again, where a CI step covers them, by the CI run of c90a451. The coverage figure comes from the RTL before the mend (76b686e) and was not repeated.
 
 | Item | State | Figure and source | Commit |
 |---|---|---|---|
@@ -95,7 +95,7 @@ Each figure names the run or bench that made it and the commit it was made on. T
 | External interface budgets | decisions and RGMII transmit met, accept window open, RGMII receive not met | doc/pins.rst, External timing; the clock-network and PLL figures are assumed (known issues 14 and 12) | de520fe |
 | Four-state run (Icarus) | pass | no unknown control signal after each domain's reset, 34,133 samples (tb/fourstate) | e6e3323 |
 | Line coverage, five benches merged | met | 92.6 % of 2,801 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers, the spy unit not included (runs/coverage.md) | f2e43ed |
-| Netlist smoke test | pass, on the netlist before the mend | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 22, launch at 8(k+1)+64; `netlist-bad` reports its changed frame alone (runs/netlist-smoke.md) | e6e3323 netlist, bee18cf bench |
+| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 25, launch at 8(k+1)+64, no design assertion; `netlist-bad` reported its changed frame alone on run 22's netlist and was not rerun (runs/netlist-smoke.md) | 499d9a1 netlist, 76b686e bench |
 | Processing latency | met | decision written 117 proc cycles (1.30 us) after the frame's last bit is due; launch at L = 64 ticks (1.6 us) against 2.0 us (tb/proc) | 253c8c8 |
 | I/O shell with the edge-clock bridge, place and route | met | every clock met on four seeds (doc/clocks.rst) | 98aea3d |
 | LPF check against the pin plan, clock table and Trellis database | pass | tests/constraints | 2f145fc |
@@ -106,7 +106,7 @@ Each figure names the run or bench that made it and the commit it was made on. T
 | Hold on the routed design | met | no negative slack on any of the four seeds, worst 0.359 ns, nextpnr's minimum delays, no clock skew assumed (`scripts/check_hold.py`, doc/clocks.rst, run 25) | 499d9a1 |
 | Clock crossings on the routed design | met | every crossing listed, synchronized as listed and within its bound on all four seeds (`scripts/check_crossings.py`, `flow/crossings.txt`, run 25) | 499d9a1 |
 | Copies in separate regions on the routed design | met only with five clocks missed | with `flow/pnr/tmr_regions.py` every copy lies in its stripe, hold and crossings met, but link_clk_right 61.7, eth_tx 74.8, link_clk_left 99.5, eth_rx 97.1 and proc 88.3 MHz (run 18, seed 1, runs/regions.md); the timing runs without the constraints have 7,783 to 7,855 of 10,611 copy flip-flops outside their stripes (run 25) | 5813589, 499d9a1 |
-| CI (`make test` in a clean clone, empty HOME) | pass, over its time aim | 23 steps passed, 1 listed miss (tmr-check), 0 unexpected; 26 minutes 44 seconds with five place-and-route runs of run 27 sharing the machine (synthesis and packing 19.3 minutes, top-level upset injection 22.6 minutes), against 11 minutes 4 seconds for bee18cf on an idle machine; its synthesized netlist is byte-identical to that of run 25 | c90a451 |
+| CI (`make test` in a clean clone, empty HOME) | pass, over its time aim | 23 steps passed, 1 listed miss (tmr-check), 0 unexpected; 21 minutes 22 seconds for d4cccc9 with the netlist smoke test's build sharing the machine (top-level upset injection 17.6 minutes, synthesis and packing 15.2 minutes), and 26 minutes 44 seconds for c90a451 beside five place-and-route runs, against 11 minutes 4 seconds for bee18cf on an idle machine; c90a451's synthesized netlist is byte-identical to that of run 25 | c90a451, d4cccc9 |
 | Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 5 do not build, 1 line gone (doc/faults.rst, CI faults step) | c90a451 |
 
 ## Known issues

@@ -175,3 +175,19 @@ of commit bee18cf:
 `make netlist-bad` reported the changed byte of model frame 20 as the only
 failure (9,497 passed, 1 failed) and exited with status 1. The whole
 conversion, build and both runs took about 21 minutes beside other jobs.
+
+## Run 25's netlist
+
+The netlist of run 25 (RTL of 499d9a1, SHA-256 identical to CI's synthesis of
+c90a451) was converted and run with the pin-level bench of 76b686e, whose
+`netlist` target is the same as now.
+
+| Check | Result |
+|---|---|
+| model frames | 40 passed, 0 failed |
+| idle frames | 9,457 passed, 0 failed |
+| launch | `8 (k + 1) + 64` for 13 of 13 frames with nonzero bits |
+| design assertions | 0 failed |
+| simulation | 313 s, 32.7 ms per frame, beside a CI run |
+
+`make netlist-bad` was not run on this netlist.

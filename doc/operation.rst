@@ -16,9 +16,10 @@ tick domain toggles a frame signal at every boundary and holds the frame
 number for the whole frame. Proc and the link domains synchronize the toggle,
 align their own triplicated frame counters to it, and sample the frame number
 two cycles after the synchronized edge, when it has been stable for at least
-one frame period less three cycles. A proc edge coincides with the tick edge
-of every boundary, and a link edge can, so a synchronizer can see the toggle
-on either of two neighbouring cycles.
+one frame period less three cycles. A proc edge meets every fourth tick edge,
+so it meets the boundary's at two of the eight slot phases, and a link edge
+can meet it, so a synchronizer can see the toggle on either of two
+neighbouring cycles.
 Once a counter is aligned, a toggle seen within one cycle of where the counter
 expects it leaves the counter alone, and only a realignment of the tick
 domain, which moves the boundary by whole ticks, aligns it again.

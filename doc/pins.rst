@@ -248,8 +248,9 @@ Floorplan
 ---------
 
 Only the pins are fixed by the constraints. The timing runs leave the
-logic to nextpnr's placer without regions, and the copy regions of the
-protection document are applied only on request (README, known issue 2).
+logic to nextpnr's placer without regions, and ``make pnr`` applies the copy
+regions of the protection document unless ``TMR_REGIONS=0`` (README, known
+issue 2).
 
 ``flow/pnr/link_regions.py`` (``LINK_REGIONS=1``) keeps each link unit in a
 box of logic sites next to its own pins and every other logic and block RAM

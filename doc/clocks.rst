@@ -169,6 +169,37 @@ reach only PLL, CLKDIVF and IOLOGIC inputs, which nextpnr does not time.
 nextpnr-ecp5 0.11.1 printed no hold analysis, so hold is not checked by this
 run. The stand-in core's synchronizers are not the design's crossings.
 
+Logic mapping
+-------------
+
+The LUT mapper of ``synth_ecp5`` (yosys ``abc9``) maps a module for its
+deepest path and then trades depth for area on every shorter path, up to that
+depth. The design is one flat module, so the 25 MHz control logic, with the
+register map's request decode at 17 LUT levels, let the link logic grow to
+ten levels where six are enough. ``flow/synth.sh`` therefore maps the logic
+in front of the flip-flops of each fast clock first, one clock at a time,
+with ``abc`` on that selection alone, so that each is mapped against its own
+deepest path. The order is link_l and link_r together, eth_rx, eth_tx, proc
+and tick, and logic in front of two clocks goes with the first of them.
+``abc9`` then maps what is left, which is the control logic. Unlike a split
+into modules, this gives the same netlist on every run. ``scripts/logic_depth.py``
+gives the LUT levels in front of the flip-flops of every clock:
+
+=========  ============  ==========
+Clock      One mapping   By clock
+=========  ============  ==========
+link_l     10            6
+link_r     10            6
+eth_tx     8             5
+eth_rx     6             5
+proc       13            11
+tick       12            7
+ctrl       17            15
+=========  ============  ==========
+
+The left column is the synthesis of run 25, the right one that of run 31
+(``runs/pnr-full.md``).
+
 Crossings
 ---------
 

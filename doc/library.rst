@@ -128,7 +128,7 @@ reset_copy      out        3      reset of copy A, B and C of the domain's
 reset_voted     out        1      majority of the three chains
 ==============  =========  =====  ===============================================
 
-Parameter ``STAGES`` (default 3) is the chain length. A rising
+Parameter ``STAGES`` (default 3, at least 1) is the chain length. A rising
 ``reset_request`` asserts all three outputs at once, without a clock. After
 ``reset_request`` falls, the outputs fall after the ``STAGES``-th rising edge
 of ``clk``. The chains power up asserted, so a domain leaves configuration in

@@ -19,8 +19,8 @@ one pair at a time, and a failed probe costs one frame.
 Ports
 -----
 
-``link_unit`` holds the receiver, the ring and one ``tmr_reset_sync`` for each
-side's reset. Every port is synchronous to the clock of its group, except for
+``link_unit`` holds the receiver, the ring and the reset synchronizers of
+both sides. Every port is synchronous to the clock of its group, except for
 the two reset requests, ``frame_toggle`` and ``frame_number``.
 
 ==================  ====  =====  ===================================================
@@ -482,8 +482,17 @@ window. A read returns its data three proc cycles after ``read_enable``.
 Resets
 ------
 
-The link reset goes to three reset synchronizers, one for each copy of the
-triplicated registers. It sets every training and tracking state to its start,
+The link reset request goes to a ``tmr_reset_sync`` of two stages, whose
+vote sets a second one of a single stage, and the vote of that one resets the
+link domain. The request comes from the control logic on the far side of the
+device, and the placer keeps the stages that take it near the request's
+source. The single stage is placed next to the link's logic, so the route
+across the device and the domain's reset net each get a link cycle of their
+own, which the link clock needs (runs/pnr-full.md, runs 28 to 30). The domain is
+asserted at once and released three link edges after the request falls,
+as with one synchronizer of three stages.
+
+The link reset sets every training and tracking state to its start,
 holds all taps at 0, clears the frame counter (which waits for the next frame
 number), the status counters, every slot record and the written marks. No ring
 write happens while it is asserted. The ring's RAM contents are kept, and
@@ -501,7 +510,7 @@ Protection
 ----------
 
 Every state machine, counter, alignment value and tap is a ``tmr_reg``, whose
-copies take their resets from the three synchronizers. The link's own
+copies take the link reset. The link's own
 registers hold everything that the shared training and probing logic needs,
 and each pair keeps only its centre, its eye record and its bit offset. The
 ring adds the four slot records and the written marks. That is 259

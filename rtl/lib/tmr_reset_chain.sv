@@ -14,7 +14,7 @@ module tmr_reset_chain #(
 
   always_ff @(posedge clk or posedge reset_request)
     if (reset_request) stage <= '1;
-    else               stage <= {stage[STAGES-2:0], 1'b0};
+    else               stage <= stage << 1;
 
   assign reset = stage[STAGES-1];
 

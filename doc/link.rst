@@ -482,16 +482,15 @@ window. A read returns its data three proc cycles after ``read_enable``.
 Resets
 ------
 
-The link reset request goes to a ``tmr_reset_sync`` of two stages. Its vote
-sets a ``tmr_reset_sync`` of one stage, whose vote sets another of one stage,
-and the vote of that last one resets the link domain. The request comes from
-the control logic on the far side of the device, and the placer keeps the
-stages that take it near the request's source. The two single stages split
-the route to the link's logic over two link cycles, and the last one sits
-next to that logic, where the domain's reset net starts. One cycle for the
-whole route and the reset net was the link clock's worst path on six of
-twelve seeds (runs/pnr-full.md, runs 28 to 30). The domain is asserted at once and
-released four link edges after the request falls.
+The link reset request goes to a ``tmr_reset_sync`` of two stages, whose
+vote sets a second one of a single stage, and the vote of that one resets the
+link domain. The request comes from the control logic on the far side of the
+device, and the placer keeps the stages that take it near the request's
+source. The single stage is placed next to the link's logic, so the route
+across the device and the domain's reset net each get a link cycle of their
+own, which the link clock needs (runs/pnr-full.md, runs 28 to 30). The domain is
+asserted at once and released three link edges after the request falls,
+as with one synchronizer of three stages.
 
 The link reset sets every training and tracking state to its start,
 holds all taps at 0, clears the frame counter (which waits for the next frame
@@ -585,8 +584,6 @@ probe or one training attempt:
   tap of one centre, which later probes move back),
 * the edge detector of the frame boundary (one local boundary, corrected by
   the next one),
-* the increments of the bad-frame and retrain counters on their way to the
-  counters (one count),
 * the tap test's history, pattern and candidate table, the lock flag and
   offset on their way to the pair, the selected candidate and whether it is
   the run's, the eye comparisons, the record's decision to close a best run,

@@ -47,7 +47,7 @@ The proc-core testbench uses it for the 20,000-upset run (runs/upsets.md).
 Each domain's reset passes three synchronizers (``tmr_reset_sync``), and the
 majority of the three resets every copy and the untriplicated logic alike. An
 upset in one synchronizer is outvoted and resets nothing. A link domain's
-reset passes three such groups in series (link unit, Resets). The copies of a
+reset passes two such groups in series (link unit, Resets). The copies of a
 register once took one synchronizer each, but nextpnr puts the eight
 flip-flops of a logic tile on one set/reset net, so three reset nets per
 domain kept the copies of every register out of a shared tile and left one of

@@ -441,12 +441,9 @@ one wrong reply or one wrong count, never a wrong decision:
   wrong step of up to 255),
 * the synchronizers of the status bits.
 
-``link_registers`` takes the status and taps of its three links into plain
-registers, rebuilt every cycle, so that an answer is at most one link cycle
-older than the link's own registers. It holds its answer in plain registers
-too, which an upset can spoil for one access, and its done flag in a
-``tmr_reg``, because a lost done would leave the bridge waiting until the
-next link reset.
+``link_registers`` holds its answer in plain registers, which an upset can
+spoil for one access, and its done flag in a ``tmr_reg``, because a lost done
+would leave the bridge waiting until the next link reset.
 
 Status
 ------

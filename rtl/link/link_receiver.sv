@@ -1271,18 +1271,15 @@ module link_receiver
   );
 
   // status counters, saturating
-  // Both increments are registered first, so each counts one cycle after
-  // its event.
+  // The bad-frame increment is registered first, so it counts one cycle
+  // after its verdict.
   logic count_bad;
-  logic count_restart;
 
-  always_ff @(posedge clk) begin
-    count_bad     <= state[TRAINED] && verdict && !frame_good;
-    count_restart <= restart;
-  end
+  always_ff @(posedge clk)
+    count_bad <= state[TRAINED] && verdict && !frame_good;
 
   tmr_reg #(.WIDTH(8)) retrain_count_reg (
-    .clk, .reset, .write_enable(count_restart && retrain_count != 8'hFF),
+    .clk, .reset, .write_enable(restart && retrain_count != 8'hFF),
     .write_data(retrain_count + 8'd1), .value(retrain_count), .mismatch(upset[21])
   );
   tmr_reg #(.WIDTH(16)) bad_frames_reg (

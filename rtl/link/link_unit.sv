@@ -46,28 +46,22 @@ module link_unit
   logic [2:0] link_reset;
   logic       link_reset_voted;
   logic       request_voted;
-  logic       relay_voted;
 
   // The request comes from the control logic on the far side of the device,
-  // and the stages that take it are placed towards it. Two synchronizers of
-  // one stage follow, each set by the vote of the one before, so the route
-  // to the link's own logic is split over two cycles and the domain's reset
-  // net starts next to that logic. The domain is released four edges after
-  // the request falls.
+  // and the stages that take it are placed towards it. A second synchronizer
+  // of one stage, set by the first one's vote, releases the domain from next
+  // to the link's own logic, so the long route and the domain's reset net
+  // each get a cycle of their own. The domain is still released three edges
+  // after the request falls.
   /* verilator lint_off PINCONNECTEMPTY */
   tmr_reset_sync #(.STAGES(2)) link_reset_sync (
     .clk(link_clk), .reset_request(link_reset_request),
     .reset_copy(), .reset_voted(request_voted)
   );
-
-  tmr_reset_sync #(.STAGES(1)) link_reset_relay (
-    .clk(link_clk), .reset_request(request_voted),
-    .reset_copy(), .reset_voted(relay_voted)
-  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   tmr_reset_sync #(.STAGES(1)) link_reset_release (
-    .clk(link_clk), .reset_request(relay_voted),
+    .clk(link_clk), .reset_request(request_voted),
     .reset_copy(link_reset), .reset_voted(link_reset_voted)
   );
 

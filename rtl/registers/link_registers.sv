@@ -30,21 +30,6 @@ module link_registers (
   assign register = address[2:0];
   assign known    = link <= 2'd2 && register <= 3'd4;
 
-  // The status of the three links is taken into plain registers first,
-  // rebuilt every cycle, so the link select starts from flip-flops near each
-  // link rather than from its vote and pair multiplexer.
-  logic [2:0]           trained_held;
-  logic [2:0][7:0]      retrain_held;
-  logic [2:0][15:0]     bad_held;
-  logic [2:0][3:0][6:0] taps_held;
-
-  always_ff @(posedge clk) begin
-    trained_held <= trained;
-    retrain_held <= retrain_count;
-    bad_held     <= bad_frames;
-    taps_held    <= taps;
-  end
-
   logic [3:0][6:0] link_taps;
   logic [31:0]     link_status;
 
@@ -52,9 +37,9 @@ module link_registers (
 
   always_comb begin
     case (link)
-      2'd0:    begin link_taps = taps_held[0]; link_status = {bad_held[0], retrain_held[0], 7'd0, trained_held[0]}; end
-      2'd1:    begin link_taps = taps_held[1]; link_status = {bad_held[1], retrain_held[1], 7'd0, trained_held[1]}; end
-      default: begin link_taps = taps_held[2]; link_status = {bad_held[2], retrain_held[2], 7'd0, trained_held[2]}; end
+      2'd0:    begin link_taps = taps[0]; link_status = {bad_frames[0], retrain_count[0], 7'd0, trained[0]}; end
+      2'd1:    begin link_taps = taps[1]; link_status = {bad_frames[1], retrain_count[1], 7'd0, trained[1]}; end
+      default: begin link_taps = taps[2]; link_status = {bad_frames[2], retrain_count[2], 7'd0, trained[2]}; end
     endcase
     case (register)
       3'd0:    selected = link_status;

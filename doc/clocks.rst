@@ -190,11 +190,11 @@ Clock      One mapping   By clock
 =========  ============  ==========
 link_l     10            6
 link_r     10            6
-eth_tx     8             5
-eth_rx     6             5
+eth_tx     8             6
+eth_rx     6             4
 proc       13            11
 tick       12            7
-ctrl       17            15
+ctrl       17            16
 =========  ============  ==========
 
 The left column is the synthesis of run 25, the right one that of run 31
@@ -291,18 +291,18 @@ chain after the net it drives, so the check also accepts a flip-flop reached
 on its reset whose data input comes straight from an ``async_reg`` stage on
 the same clock.
 
-On the four seeds of run 25 (runs/pnr-full.md) every crossing was listed,
-synchronized as listed and within its bound, as on those of runs 16 to 26.
+On the four seeds of run 31 (runs/pnr-full.md) every crossing was listed,
+synchronized as listed and within its bound, as on those of runs 16 to 32.
 The crossings with the least margin were these (latest delay in ns):
 
 ============================================  ======  ======  ======  ======  ======
 Crossing                                      Bound   Seed 1  Seed 2  Seed 3  Seed 4
 ============================================  ======  ======  ======  ======  ======
-frame toggle, tick to link_l                  8.333   6.62    6.47    5.48    6.68
-ring slot record, link_l to proc              8.333   5.81    5.51    6.01    5.70
-ring slot record, link_r to proc              8.333   6.28    5.81    6.35    5.53
-link status answer, ctrl to link_l            16.667  8.05    9.31    8.31    8.13
-MAC address bytes, eth_tx to eth_rx           8.000   4.10    3.69    3.75    3.88
+frame toggle, tick to link_l                  8.333   6.07    5.63    5.55    6.66
+ring slot record, link_l to proc              8.333   5.22    5.29    5.40    5.37
+ring slot record, link_r to proc              8.333   6.01    5.29    5.73    5.27
+link status answer, ctrl to link_l            16.667  8.50    8.01    7.58    9.19
+MAC address bytes, eth_tx to eth_rx           8.000   3.79    3.95    3.85    3.92
 ============================================  ======  ======  ======  ======  ======
 
 On run 15, before the reset rows had their present bound, the reset request
@@ -347,9 +347,9 @@ requirement. Jitter, the phase of related PLL outputs, pads and the paths
 inside IOLOGIC, EBRs and LUT RAM are not modeled. Crossings are not
 hold-checked.
 
-On the four seeds of run 25 the worst hold slack is 0.359 ns on every clock
-of every seed (a register straight into the M input of the next register),
-so a skew above 0.359 ns would fail. Runs 15 to 26 gave 0.317 to 0.359 ns. Every placement has such direct neighbours, so the figures
+On the four seeds of run 31 the worst hold slack is 0.317 to 0.359 ns (a
+register straight into the M input of the next register), so a skew above
+0.317 ns would fail. Runs 15 to 32 gave 0.311 to 0.359 ns. Every placement has such direct neighbours, so the figures
 barely change from seed to seed. eth_tx90 clocks only the transmit clock's output register,
 whose data are constants, so it has no path to check.
 

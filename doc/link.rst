@@ -484,13 +484,17 @@ Resets
 
 The link reset request goes to a ``tmr_reset_sync`` of two stages, whose
 vote sets a second one of a single stage, and the vote of that one resets the
-link domain. The request comes from the control logic on the far side of the
-device, and the placer keeps the stages that take it near the request's
-source. The single stage is placed next to the link's logic, so the route
-across the device and the domain's reset net each get a link cycle of their
-own, which the link clock needs (runs/pnr-full.md, runs 28 to 30). The domain is
-asserted at once and released three link edges after the request falls,
-as with one synchronizer of three stages.
+link domain. The domain is asserted at once and released three link edges
+after the request falls, as with one synchronizer of three stages.
+
+The request comes from the control logic at the top right of the device, and
+the placer keeps the stages that take it near the request's source. The
+one-stage synchronizer gives the route from there towards the link a cycle of
+its own, apart from the link's reset net. nextpnr does not always place that
+stage near the link, though. On two seeds of run 31 it sat 4.0 to 4.4 ns from
+the vote that drives the reset net, and the release path (8.1 to 8.5 ns) was
+the left link clock's worst path there (runs/pnr-full.md; README, known
+issue 1).
 
 The link reset sets every training and tracking state to its start,
 holds all taps at 0, clears the frame counter (which waits for the next frame

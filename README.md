@@ -23,7 +23,7 @@ triplicated and block RAM carries SECDED.
 | doc/library.rst, doc/link.rst, doc/frame.rst, doc/finder.rst, doc/lane.rst, doc/decision.rst, doc/readout.rst, doc/ethernet.rst, doc/registers.rst, doc/spy.rst | unit design notes |
 | doc/budget.rst | resource budget |
 | doc/faults.rst | the planted-fault check |
-| runs/ | run records, among them runs/pnr-full.md (whole design), runs/regions.md (copy regions), runs/upsets.md (upset injection), runs/frame-timing.md (link frame timing, toggle resolution and reset-command runs) and runs/placement.png (placement of run 25, seed 1) |
+| runs/ | run records, among them runs/pnr-full.md (whole design), runs/regions.md (copy regions), runs/upsets.md (upset injection), runs/frame-timing.md (link frame timing, toggle resolution and reset-command runs) and runs/placement.png (placement of run 31, seed 1) |
 
 ## Building and testing
 
@@ -48,7 +48,9 @@ Outside CI: `make -C tb/proc upsets` (20,000 upsets over the 10,000-event
 run), `make -C tb/top upsets-long` (20,000 upsets at the pins),
 `make -C tb/top hooks` (planted link faults, known issue 5),
 `make -C tb/top coverage-all COVERAGE_MIN=90` (line coverage of five benches) and
-`make -C tb/top netlist` (the pin-level bench on the synthesized netlist).
+`make -C tb/top netlist` (the pin-level bench on the synthesized netlist) and
+`python3 scripts/logic_depth.py build/synth/trigger_top.json` (LUT levels in
+front of the flip-flops of each clock).
 
 Every routed seed of `make pnr` is followed by the region check, the hold
 check and the clock-crossing check (`scripts/check_regions.py`,
@@ -59,7 +61,7 @@ committed seed.
 
 ## Status
 
-Each figure names the run or bench that made it and the commit it was made on. The release RTL is that of commit 499d9a1, the frame counters that keep their boundary while the toggle synchronizer alternates. The place-and-route figures come from run 25 on that RTL, and the CI figures from c90a451 and d4cccc9, which have the same RTL (the synthesized netlist has the same SHA-256 as run 25's); later commits change documents, run records and the default of the link-box option only. Rows marked e6e3323 or earlier were checked there and again, where a CI step covers them, by the CI run of c90a451. The coverage figure comes from the RTL before the mend (76b686e) and was not repeated.
+Each figure names the run or bench that made it and the commit it was made on. The release RTL is that of commit f927fc7, restored by 5b25989 after run 32: the frame counters of 499d9a1 that keep their boundary while the toggle synchronizer alternates, the logic of each fast clock mapped against its own depth, and the link reset released through a second synchronizer. The place-and-route figures come from run 31 on that RTL, the coverage figure and the netlist smoke test from the same RTL and netlist, and the CI figures from 5b25989, whose synthesized netlist has the same SHA-256 as run 31's; later commits change documents and run records only. Rows marked e6e3323 or earlier were checked there and again, where a CI step covers them, by the CI run of 5b25989.
 
 | Item | State | Figure and source | Commit |
 |---|---|---|---|
@@ -94,27 +96,28 @@ Each figure names the run or bench that made it and the commit it was made on. T
 | Accept and decision registers in IOLOGIC | pass | `scripts/check_io_registers.py` on the packed netlist: the accept sample and the four decision output registers (asynchronous clear) sit in the IOLOGIC of their pads (CI io-registers step) | e6e3323 |
 | External interface budgets | decisions and RGMII transmit met, accept window open, RGMII receive not met | doc/pins.rst, External timing; the clock-network and PLL figures are assumed (known issues 14 and 12) | de520fe |
 | Four-state run (Icarus) | pass | no unknown control signal after each domain's reset, 34,133 samples (tb/fourstate) | e6e3323 |
-| Line coverage, five benches merged | met | 92.6 % of 2,801 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers, the spy unit not included (runs/coverage.md) | f2e43ed |
-| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 25, launch at 8(k+1)+64, no design assertion; `netlist-bad` reported its changed frame alone on run 22's netlist and was not rerun (runs/netlist-smoke.md) | 499d9a1 netlist, 76b686e bench |
+| Line coverage, five benches merged | met | 92.6 % of 2,802 rtl/ lines for tb/top, tb/proc, tb/readout, tb/eth and tb/registers, the spy unit not included (runs/coverage.md) | f927fc7 |
+| Netlist smoke test | pass | 40 model frames and 9,457 idle frames right on the whole-design netlist of run 31, launch at 8(k+1)+64, no design assertion; `netlist-bad` reported its changed frame 20 alone (runs/netlist-smoke.md) | f927fc7 |
 | Processing latency | met | decision written 117 proc cycles (1.30 us) after the frame's last bit is due; launch at L = 64 ticks (1.6 us) against 2.0 us (tb/proc) | 253c8c8 |
 | I/O shell with the edge-clock bridge, place and route | met | every clock met on four seeds (doc/clocks.rst) | 98aea3d |
 | LPF check against the pin plan, clock table and Trellis database | pass | tests/constraints | 2f145fc |
-| Netlist TMR check, shared-voter mode | pass | 654 groups, 3,355 bits, three flip-flops each (CI) | c90a451 |
-| Copy groups for the region constraints | pass | 3,615 groups, 3,537 flip-flops per copy, no carry chain driving copies (CI) | c90a451 |
-| Whole design, synthesis and packing | pass | 47,518 LUT4, 5,779 CCU2C, 51,064 flip-flops, 99 DP16KD, 32 MULT18X18D; packed into 63,598 of 83,640 logic cells (76 %) and 61 % of the flip-flops (runs/pnr-full.md, run 25; doc/budget.rst has run 22's unit figures) | 499d9a1 |
-| Whole design, place and route, every clock | not met: met on seed 3 only, the committed seed 1 misses link_clk_left | seed 1: link_clk_left 117.4 MHz against 120 (missed), link_clk_right 133.7, proc_clk 96.3 against 90, eth_tx 156.3 and eth_rx 172.6 against 125, tick 109.4 against 40, ctrl 71.2 against 25; seed 3 meets every clock (link_clk_left 127.9); seeds 2 and 4 miss link_clk_left (117.8, 109.5 MHz); without region constraints, every seed packs a bitstream (runs/pnr-full.md, run 25; known issue 1) | 499d9a1 |
-| Hold on the routed design | met | no negative slack on any of the four seeds, worst 0.359 ns, nextpnr's minimum delays, no clock skew assumed (`scripts/check_hold.py`, doc/clocks.rst, run 25) | 499d9a1 |
-| Clock crossings on the routed design | met | every crossing listed, synchronized as listed and within its bound on all four seeds (`scripts/check_crossings.py`, `flow/crossings.txt`, run 25) | 499d9a1 |
-| Copies in separate regions on the routed design | met only with five clocks missed | with `flow/pnr/tmr_regions.py` every copy lies in its stripe, hold and crossings met, but link_clk_right 61.7, eth_tx 74.8, link_clk_left 99.5, eth_rx 97.1 and proc 88.3 MHz (run 18, seed 1, runs/regions.md); the timing runs without the constraints have 7,783 to 7,855 of 10,611 copy flip-flops outside their stripes (run 25) | 5813589, 499d9a1 |
-| CI (`make test` in a clean clone, empty HOME) | pass, over its time aim | 23 steps passed, 1 listed miss (tmr-check), 0 unexpected; 21 minutes 22 seconds for d4cccc9 with the netlist smoke test's build sharing the machine (top-level upset injection 17.6 minutes, synthesis and packing 15.2 minutes), and 26 minutes 44 seconds for c90a451 beside five place-and-route runs, against 11 minutes 4 seconds for bee18cf on an idle machine; c90a451's synthesized netlist is byte-identical to that of run 25 | c90a451, d4cccc9 |
-| Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 5 do not build, 1 line gone (doc/faults.rst, CI faults step) | c90a451 |
+| Netlist TMR check, shared-voter mode | pass | 654 groups, 3,355 bits, three flip-flops each (CI) | 5b25989 |
+| Copy groups for the region constraints | pass | 3,628 groups, 3,550 flip-flops per copy, no carry chain driving copies (CI) | 5b25989 |
+| Whole design, synthesis and packing | pass | 47,410 LUT4, 6,067 CCU2C, 51,064 flip-flops, 99 DP16KD, 32 MULT18X18D; packed into 64,186 of 83,640 logic cells (77 %) and 61 % of the flip-flops (runs/pnr-full.md, run 31; doc/budget.rst has run 22's unit figures) | f927fc7 |
+| LUT levels in front of the flip-flops, by clock | measured | link_l and link_r 6 (10 when the design was mapped as one), proc 11 (13), eth_tx 6 (8), eth_rx 4 (6), tick 7 (12), ctrl 16 (17) (`scripts/logic_depth.py`, doc/clocks.rst, runs 25 and 31) | f927fc7 |
+| Whole design, place and route, every clock | met on the committed seed 1 and on seed 3; seeds 2 and 4 miss link_clk_left | seed 1: link_clk_left 123.5 MHz against 120, link_clk_right 136.5, proc_clk 97.4 against 90, eth_tx 166.4 and eth_rx 177.6 against 125, tick 116.8 against 40, ctrl 75.1 against 25; seed 3 meets every clock (link_clk_left 138.4); seeds 2 and 4 miss link_clk_left at 117.6 and 119.8 MHz; without region constraints, every seed packs a bitstream (runs/pnr-full.md, run 31; known issue 1) | f927fc7 |
+| Hold on the routed design | met | no negative slack on any of the four seeds, worst 0.317 ns, nextpnr's minimum delays, no clock skew assumed (`scripts/check_hold.py`, doc/clocks.rst, run 31) | f927fc7 |
+| Clock crossings on the routed design | met | every crossing listed, synchronized as listed and within its bound on all four seeds (`scripts/check_crossings.py`, `flow/crossings.txt`, run 31) | f927fc7 |
+| Copies in separate regions on the routed design | met only with five clocks missed | with `flow/pnr/tmr_regions.py` every copy lies in its stripe, hold and crossings met, but link_clk_right 61.7, eth_tx 74.8, link_clk_left 99.5, eth_rx 97.1 and proc 88.3 MHz (run 18, seed 1, runs/regions.md); the timing runs without the constraints have 7,827 to 7,853 of 10,650 copy flip-flops outside their stripes (run 31) | 5813589, f927fc7 |
+| CI (`make test` in a clean clone, empty HOME) | pass, over its time aim | 23 steps passed, 1 listed miss (tmr-check), 0 unexpected; 23 minutes 19 seconds for 5b25989 beside a netlist smoke build and a routed timing check (top-level upset injection 19.7 minutes, synthesis and packing 15.9 minutes), and 24 minutes 16 seconds for 5a40fbb beside four place-and-route runs and the coverage runs, against 11 minutes 4 seconds for bee18cf on an idle machine; 5b25989's synthesized netlist is byte-identical to that of run 31 | 5b25989, 5a40fbb |
+| Planted faults | pass | 5 caught (one in the LPF), 1 equivalent, 5 do not build, 1 line gone (doc/faults.rst, CI faults step) | 5b25989 |
 
 ## Known issues
 
 Missed targets, failing tests and parts not yet built, each with its reason.
 
-1. **The committed seed misses the left link clock.** On the four seeds of run 25 (the release RTL, `TMR_REGIONS=0`), only seed 3 meets every clock. link_clk_left reaches 117.4 MHz on the committed seed 1, 117.8 on seed 2 and 109.5 on seed 4 against 120; every other clock meets on every seed. The release therefore does not meet every clock on the committed seed and one other. The best figure is seed 3's 127.9 MHz, and run 22, on the RTL before the frame-counter mend, met on three seeds of four. What limits it is the link unit's closure in the full device: about ten LUT levels of training and probe control (the voted tap through the walker into the tap register, the training timer, the status read) close at 160 MHz alone, but fail at 120 MHz whenever the placer spreads one receiver over 20 to 55 rows, which happens on a different receiver and path with every small change of the netlist. Five well-founded attempts are recorded in runs/pnr-full.md and none moved the closure from one seed to the next: the cut store's port A a cycle ahead, registered MAC receiver selects and a probe timer of the link's own (runs 23 and 24, one seed of four), the link status registered before the link select (run 26, no seed), and each link unit kept in a box next to its pins (run 27, no seed, proc down to 74 to 79 MHz, because the boxes assign cells by name and pulled shared read logic across the die; `LINK_REGIONS=1`, off by default, doc/pins.rst). The lanes (15,395 LUTs), link units (11,880) and MAC (3,798) stay 1.5 to 2.2 times their estimates (doc/budget.rst).
-2. **The copies are placed in separate regions only at the cost of the clocks.** Three forms of the region constraint were tried on the whole design. Column stripes over all logic sites and over flip-flop sites both stalled nextpnr's annealing refinement (run 14), because a swap can push a copy out of its region, after which nextpnr's bel draw for it never ends (runs/regions.md). The form in `flow/pnr/tmr_regions.py` puts the copies on flip-flop sites of their stripes in every second row and holds every flip-flop that moves alone in a fourth region. It places and routes the whole design with every copy in its stripe, hold and crossings met (run 18, seed 1, 62 minutes), but link_clk_right falls to 61.7 MHz, eth_tx_clk to 74.8, link_clk_left to 99.5, eth_rx to 97.1 and proc_clk to 88.3 MHz (runs/regions.md). The timing runs are therefore made with `TMR_REGIONS=0`, and the region check fails on them (7,783 to 7,855 of 10,611 copy flip-flops outside their stripes in run 25). `make pnr` keeps the regions on.
+1. **The left link clock misses on two seeds of four.** Run 31 (the release, `TMR_REGIONS=0`) meets every clock on the committed seed 1 (link_clk_left 123.5 MHz) and on seed 3 (138.4 MHz), which meets the release rule, but seeds 2 and 4 miss link_clk_left at 117.6 and 119.8 MHz. Seeds 1 and 2 are limited by the link reset's release: the placer keeps the synchronizer stages near the reset request's source at the top right of the device, 4.0 to 4.4 ns from the vote that drives the link's reset net (8.1 to 8.5 ns in all, doc/link.rst, Resets). Seed 4 is limited by the link status read, from a receiver's voted active pair through its pair multiplexer into the side's answer register (8.35 ns). Run 32 held the link status in plain registers before the side's select and put two more one-stage synchronizers into the link reset: seeds 2, 3 and 4 met every clock, but the committed seed 1 missed at 117.7 MHz, because the extra stages stayed beside the request's source as well, so it was not kept (runs/pnr-full.md). The walker and timer loops of the link's training and probe control, which limited runs 22 to 27, are six LUT levels deep since the logic of each fast clock is mapped against its own depth (doc/clocks.rst, Logic mapping), and on no seed's worst path. The lanes (15,395 LUTs), link units (11,880) and MAC (3,798) stay 1.5 to 2.2 times their estimates (doc/budget.rst, run 22).
+2. **The copies are placed in separate regions only at the cost of the clocks.** Three forms of the region constraint were tried on the whole design. Column stripes over all logic sites and over flip-flop sites both stalled nextpnr's annealing refinement (run 14), because a swap can push a copy out of its region, after which nextpnr's bel draw for it never ends (runs/regions.md). The form in `flow/pnr/tmr_regions.py` puts the copies on flip-flop sites of their stripes in every second row and holds every flip-flop that moves alone in a fourth region. It places and routes the whole design with every copy in its stripe, hold and crossings met (run 18, seed 1, 62 minutes), but link_clk_right falls to 61.7 MHz, eth_tx_clk to 74.8, link_clk_left to 99.5, eth_rx to 97.1 and proc_clk to 88.3 MHz (runs/regions.md). The timing runs are therefore made with `TMR_REGIONS=0`, and the region check fails on them (7,827 to 7,853 of 10,650 copy flip-flops outside their stripes in run 31). `make pnr` keeps the regions on.
 3. **Only one voter per triplicated bit survives synthesis.** read_slang flattens the design, so the flow keeps the three flip-flops apart with keep attributes and synthesis merges the three voters into one shared majority. The requirement that the copies stay distinct is met for the flip-flops; the plan's three voters per bit is not, because the library's three-voter register costs about 7.5 LUT4 per bit, which the device cannot afford (doc/budget.rst). The strict netlist check (tmr-check) is a listed miss; the shared-voter check must pass.
 4. **Lane tables use 14 EBRs per lane against the plan's 8**, because a 36-bit table with a scrub port takes two DP16KD in true dual-port mode; the device has EBRs to spare (99 of 208 used).
 5. **Link drift margin and plain link flags.** The link unit's walking flag, last-pair flag and run-close flag are plain flip-flops rebuilt every cycle, and an upset in the run-close flag in the one cycle it is read can write a wrong centre during training (doc/link.rst). The ring path's delay line and ring word register are plain too, so an upset there writes one wrong segment that SECDED and the CRC do not see, which spoils that frame only. `make -C tb/top hooks` fails on one frame: link 0 loses frame 696 as well as its failed probe frame 695, because the probe's failed verdict came after the next frame's first nibbles had been sampled at the probe tap, while doc/link.rst says that a failed probe costs one frame (at 0.128 ps/us, well below the 0.73 ps/us the probes can follow). A longer move latency in the receiver removed that loss at 0 to 50 ps transitions but cost two other frames in the default run, so it was not kept. In 5,000-frame drift runs (before the present eye record), frames lost beyond one per failed probe were 6 at 0.4 ps/us and 95 at 0.8 ps/us. The board's links are synchronous to the reference, so the physical drift is far slower; nothing has been measured on hardware.
@@ -124,7 +127,7 @@ Missed targets, failing tests and parts not yet built, each with its reason.
 9. **MAC limits.** Readout datagrams are broadcast until the readout host has sent a request or an ARP request. After a cut event the sender resynchronizes on the next word that looks like a header. A ctrl reset in the middle of a request runs it again, so a write can take effect twice (doc/interface.rst). The bus address and data registers are not triplicated, so an upset there spoils one operation. eth_rx compares the destination addresses byte by byte with the eth_tx address registers instead of a synchronized copy, so a frame that arrives while a guarded address write lands can be judged against a mix of the old and new address (doc/ethernet.rst).
 10. **Register map limits.** The count crossings' unprotected step registers can add one wrong step after an upset, and the tick unit's register done flag is a plain flip-flop, so an upset there stalls the tick bridge until a tick reset. The board number crosses to proc as a slowly changing level.
 11. **Edge clocks on the right side differ from the plan** where the fabric forces it, and nextpnr 0.11.1 does not write the edge-clock bridge's mode bit, so the flow patches the configuration before ecppack (doc/clocks.rst). Not tried on hardware.
-12. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents, and so are the clock-network delay (1.5 to 3.5 ns), the PLL phase and jitter and the board skews of the external budgets (doc/pins.rst, External timing). The hold check assumes no skew on the primary clock network, which nextpnr does not model, and takes the Trellis minimum delays, whose process, voltage and temperature corner is not documented; the worst slack is 0.359 ns (run 25), so a skew above that would fail (doc/clocks.rst).
+12. **Assumed figures:** the PLL lock time (15 ms), the link arrival window (-100 to +50 ns), the DELAYF move latency and IDDRX2F latency are assumed and marked as such in the documents, and so are the clock-network delay (1.5 to 3.5 ns), the PLL phase and jitter and the board skews of the external budgets (doc/pins.rst, External timing). The hold check assumes no skew on the primary clock network, which nextpnr does not model, and takes the Trellis minimum delays, whose process, voltage and temperature corner is not documented; the worst slack is 0.317 ns (run 31), so a skew above that would fail (doc/clocks.rst).
 13. **Limits of the routed checks.** The crossings through dual-clock memories (link rings, readout FIFO, Ethernet buffers, decision buffer LUT RAM) have no routed delay and rest on their protocols, crossings that start at a pin or a PLL lock output are not in the list, and crossings are not hold-checked. Where a unit document gives no bound, the list's bound is derived (one destination cycle for a synchronized bit, two for a held payload) and says so (`flow/crossings.txt`).
 14. **External timing budgets.** The RGMII receive budget is not met: with the PHY's receive clock delay on, as ethernet.rst asks, the data hold at the IDDRX1F misses by up to 2.65 ns over the assumed 1.5 to 3.5 ns clock-network delay, and with it off the setup side fails outside 1.0 to 2.7 ns. A delay on the five receive inputs in their IOLOGIC would center the window, and the design has none. The accept line's window (stable 0.7 to 4.8 ns after the rising reference edge at the pins) is a requirement on the global trigger, whose figures are not known, so that budget is open. Both budgets also assume that the system PLL puts the tick edge on the reference edge, which has not been confirmed (doc/pins.rst).
 15. **A double upset in a frame counter can leave it one cycle off.** The link and proc frame counters take a toggle within one cycle of their own wrap as on time, so that the boundary does not follow the synchronizer's resolution (doc/link.rst, Frame timing). Two copies of one counter struck at once, which the vote cannot mask, can therefore move the counter by one cycle for good, until the next reset or realignment, where before the next boundary repaired it. In proc that moves the schedule a cycle against the tick, which the read window and the decision buffer's crossing rule still cover for the default L; in a link unit it can move the ring path of a link at a split once. Single upsets are masked as before. `make -C tb/proc upsets-double` shows the wrong bus words of such a strike.

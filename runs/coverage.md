@@ -287,3 +287,11 @@ the readout discard, the tick commands). The new pin-level targets
 their lines count only where the five CI targets reach them. The lowest
 files are `decision_cuts.sv` (75.0 %), `accept_decoder.sv` (78.6 %) and
 `finder_engine.sv` (79.4 %).
+
+## Rerun on commits f927fc7 and 5a40fbb
+
+`make -C tb/top coverage-all COVERAGE_MIN=90` with the same five benches and
+their CI targets. On f927fc7, the release RTL (run 31 in runs/pnr-full.md,
+restored by 5b25989): 2,596 of 2,802 lines, 92.6 %, which meets 90 %. The
+second link reset synchronizer added one line, which is hit. On 5a40fbb (run
+32, not kept): 2,602 of 2,808 lines, 92.7 %.

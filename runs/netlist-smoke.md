@@ -191,3 +191,23 @@ c90a451) was converted and run with the pin-level bench of 76b686e, whose
 | simulation | 313 s, 32.7 ms per frame, beside a CI run |
 
 `make netlist-bad` was not run on this netlist.
+
+## Run 31's netlist
+
+The netlist of run 31 (RTL of f927fc7, mapped by clock, SHA-256
+882dd19d889de2b1..., the same as CI's synthesis of 5b25989) was converted and
+run with `make -C tb/top netlist-convert netlist netlist-bad` on the bench of
+f927fc7, beside four place-and-route runs.
+
+| Check | Result |
+|---|---|
+| cells | 47,410 LUT4, 6,067 CCU2C, 51,064 TRELLIS_FF, 99 DP16KD, 32 MULT18X18D |
+| model frames | 40 passed, 0 failed |
+| idle frames | 9,457 passed, 0 failed |
+| launch | `8 (k + 1) + 64` for 13 of 13 frames with nonzero bits |
+| design assertions | 0 failed |
+| build | 816 s on three cores |
+| simulation | 221 s, 23.1 ms per frame |
+
+`make netlist-bad` reported the changed byte of model frame 20 as the only
+failure (9,497 passed, 1 failed) and exited with status 1.

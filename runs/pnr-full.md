@@ -817,20 +817,195 @@ at 79 % also left the proc logic less room. `LINK_REGIONS` is therefore off
 by default; the script stays, with its tests, for a later attempt that would
 assign cells by their connections rather than their names.
 
-## Release: the RTL of run 25
+## Cause: one mapping for every clock
 
-The release RTL is that of commit 499d9a1 (run 25), and its layout of record
-is run 25 without any region constraint. Seed 3 meets every clock, the
-committed seed 1 and seed 2 miss link_clk_left (117.4 and 117.8 MHz) and seed
-4 misses it at 109.5 MHz. Hold, crossings and the bitstream pass on all four
-seeds. So the release does not meet the rule of every clock on the committed
-seed and one other. Runs 26 and 27 were the attempts made on this RTL, after
-the three of runs 23 and 24 on the RTL before it, and none of them moved the
-link clock's closure from one seed to the next.
+`synth_ecp5` maps the whole flat design in one `abc9` call. `abc9` maps for
+the deepest path of the module and then recovers area on every shorter path
+up to that depth, and the deepest path is the 25 MHz register map's request
+decode. `scripts/logic_depth.py` on run 25's netlist gives the LUT levels in
+front of the flip-flops of each clock:
+
+    clock                    flip-flops deepest  flip-flops at the four deepest levels
+    proc_clk                      36069      13  13: 16, 12: 45, 11: 28, 10: 33
+    link_clk_left                  4710      10  10: 27, 9: 95, 8: 19, 7: 25
+    link_clk_right                 4710      10  10: 9, 9: 108, 8: 23, 7: 20
+    eth_tx_clk                     2700       8  8: 2, 7: 18, 6: 13, 5: 194
+    osc_clk                        1377      17  17: 50, 16: 12, 15: 62, 14: 193
+
+The link unit synthesized alone in the same flow has at most seven levels.
+So the link logic in the whole design carried three or four LUT levels more
+than it needs, and every route that the placer stretched across a receiver
+came on top of them. That, rather than the mend's few LUTs, is why the link
+clock closed on some seeds and not on others.
+
+## Run 28: link and Ethernet logic mapped in modules of their own
+
+Synthesis as in run 25, but before the LUT mapping the logic in front of the
+link flip-flops, and then that in front of the Ethernet flip-flops, was moved
+into a module of its own with `submod`, so that `abc9` mapped each against
+its own deepest path, and the design was flattened again. The link logic fell
+to six levels and eth_tx to six, for 191 LUT4 more. Four seeds, `TMR_REGIONS=0`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 135.7 | 102.1 | 126.0 | 141.0 |
+| link_clk_right | 120 | 154.9 | 134.1 | 135.7 | 157.5 |
+| proc_clk | 90 | 92.3 | 85.1 | 99.0 | 95.6 |
+| eth_tx_clk | 125 | 159.7 | 118.9 | 159.0 | 160.3 |
+| rgmii_rxc (eth_rx) | 125 | 160.4 | 156.7 | 164.2 | 167.2 |
+| tick_clk | 40 | 106.2 | 108.0 | 107.5 | 98.9 |
+| osc_clk (ctrl) | 25 | 75.7 | 73.8 | 73.7 | 74.2 |
+
+Seeds 1, 3 and 4 met every clock. Seed 2 missed link_clk_left on a new path,
+the link reset's release: the last stages of link 0's reset synchronizer sat
+at (86,29), beside the control logic that drives the reset request, 5.08 ns
+from the LUT that votes them, which then drives the reset input of every
+flip-flop of the link (3.85 ns), 9.79 ns in all. Its proc and eth_tx misses
+were spread paths of a poor placement (lane bus sequence, readout sender).
+
+## Run 29: every fast clock mapped in a module of its own
+
+The same with link, eth_rx, eth_tx, proc and tick each in its own module:
+link logic six levels, proc ten, tick eight, 347 LUT4 more than run 25.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 147.5 | 122.3 | 119.6 | 101.0 |
+| link_clk_right | 120 | 147.5 | 140.9 | 148.5 | 134.6 |
+| proc_clk | 90 | 100.0 | 92.6 | 97.0 | 99.4 |
+| eth_tx_clk | 125 | 150.5 | 158.4 | 152.1 | 153.1 |
+| rgmii_rxc (eth_rx) | 125 | 165.5 | 161.3 | 151.5 | 161.0 |
+| tick_clk | 40 | 112.0 | 104.9 | 103.6 | 96.8 |
+| osc_clk (ctrl) | 25 | 72.9 | 72.3 | 68.6 | 75.8 |
+
+Seeds 1 and 2 met every clock, and seeds 3 and 4 missed link_clk_left on the
+link reset's release alone (8.36 and 9.90 ns, the synchronizer at (46,13)
+and (65,20)). Where the reset was not the worst path, the left link clock's
+worst path was 6.8 to 7.4 ns in runs 28 and 29.
+
+The module split was not kept, because `submod` names and orders the new
+module's ports in an order that changes from run to run: three syntheses of
+the same sources gave three netlists (47,832 to 47,875 LUT4). Classic `abc`
+maps a selection of cells in place, against the selection's own deepest
+path, and gives the same netlist every time (two syntheses, one SHA-256).
+`flow/synth.sh` now does that for each fast clock in turn and leaves the rest
+to `abc9` (doc/clocks.rst, Logic mapping).
+
+## Run 30: each fast clock mapped by abc
+
+Run 25's RTL with the committed mapping: link logic six levels, proc 11,
+eth_tx five, tick seven, 47,317 LUT4 and 6,067 CCU2C (run 25: 47,518 and
+5,779).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 107.0 | 125.9 | 156.7 | 148.4 |
+| link_clk_right | 120 | 133.8 | 142.2 | 143.7 | 128.0 |
+| proc_clk | 90 | 103.9 | 83.2 | 95.3 | 90.9 |
+| eth_tx_clk | 125 | 160.0 | 156.0 | 168.6 | 169.2 |
+| rgmii_rxc (eth_rx) | 125 | 169.5 | 176.7 | 175.8 | 177.2 |
+| tick_clk | 40 | 93.4 | 122.1 | 111.5 | 105.4 |
+| osc_clk (ctrl) | 25 | 69.7 | 73.3 | 74.2 | 75.0 |
+
+Seeds 3 and 4 met every clock. Seed 1 missed link_clk_left on the link
+reset's release again (9.34 ns, the synchronizer at (62,19)). Seed 2 missed
+proc_clk on the frame register's wait-chain enable, which this netlist decodes
+in six LUT levels from the sequencer's cycle where run 25's took four, with
+2.1 to 2.8 ns routes between them (12.0 ns); the same mapping gives four
+levels again on the RTL of run 31, so this is a draw of `abc`'s area
+recovery in the proc logic. The link reset's release was the left link
+clock's worst path on six of the twelve seeds of runs 28 to 30 (7.93 to
+9.90 ns); on the other six the worst path was 6.38 to 7.94 ns. Hold and
+crossings passed on every seed of runs 28 to 30.
+
+The reset request of all six links comes from one LUT in the control logic
+at the top right of the device, and it sets every stage of every link's
+synchronizer asynchronously, so the placer keeps those stages near it. The
+vote of the last stages drives the reset input of every flip-flop of the
+link, so one cycle held both the route across the device and the domain's
+reset net. The link unit now takes the request through a `tmr_reset_sync` of
+two stages, whose vote sets a second one of a single stage, and that one's
+vote resets the domain (doc/link.rst, Resets). The domain is still released
+three edges after the request falls, and the single stage can sit next to
+the link's logic.
+
+## Run 31: mapping by clock and the link reset released near the link
+
+Commit f927fc7: the mapping of run 30 and the link reset through a second
+synchronizer of one stage. 47,410 LUT4, 6,067 CCU2C, 51,064 flip-flops, 99
+DP16KD, 32 MULT18X18D, packed into 64,186 logic cells (76.7 %); link logic
+six LUT levels, proc 11. A second synthesis from the same sources gave the
+same netlist (SHA-256 882dd19d889de2b1...).
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 123.5 | 117.6 | 138.4 | 119.8 |
+| link_clk_right | 120 | 136.5 | 136.8 | 133.9 | 149.4 |
+| proc_clk | 90 | 97.4 | 93.0 | 95.2 | 99.0 |
+| eth_tx_clk | 125 | 166.4 | 166.3 | 175.0 | 180.0 |
+| rgmii_rxc (eth_rx) | 125 | 177.6 | 159.5 | 164.6 | 178.8 |
+| tick_clk | 40 | 116.8 | 117.1 | 110.6 | 108.1 |
+| osc_clk (ctrl) | 25 | 75.1 | 75.5 | 76.0 | 77.5 |
+
+The committed seed 1 and seed 3 met every clock. Seeds 1 and 2 were limited
+by the reset again, now from the one-stage synchronizer, which the placer put
+at (32,9) and (39,19), 4.0 and 4.4 ns from the vote that drives the link's
+reset net (8.10 and 8.50 ns). Seed 4 missed by 0.02 ns on the link status
+read, from link 2's active pair through its pair multiplexer across 38 rows
+into the side's answer register (8.35 ns, six LUTs). Hold (worst slack
+0.317 ns), crossings and the bitstream passed on all four seeds. Seed 2's
+hold and crossing checks failed to run at first, because a second
+extraction of its timing graph was started beside them in the same folder;
+they were run again alone on the same routed design and passed.
+
+## Run 32: link status held, two relays in the link reset
+
+Commit 5a40fbb, on run 31's paths: the status and taps of the three links
+taken into plain registers before the side's link select, the retrain
+increment registered before its counter, and the link reset through two
+one-stage synchronizers after the two-stage one, released four edges after
+the request. 47,378 LUT4, 6,061 CCU2C, 51,406 flip-flops, 64,138 logic cells.
+CI's synthesis of 5a40fbb in a clean clone gave the same netlist.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| link_clk_left | 120 | 117.7 | 122.9 | 153.1 | 143.2 |
+| link_clk_right | 120 | 142.4 | 146.8 | 136.4 | 146.2 |
+| proc_clk | 90 | 96.7 | 98.0 | 93.6 | 102.5 |
+| eth_tx_clk | 125 | 175.1 | 182.8 | 180.3 | 163.7 |
+| rgmii_rxc (eth_rx) | 125 | 181.6 | 154.5 | 178.2 | 175.0 |
+| tick_clk | 40 | 116.5 | 113.2 | 109.8 | 107.2 |
+| osc_clk (ctrl) | 25 | 73.2 | 76.2 | 73.4 | 72.9 |
+
+The status read left the reports, and seeds 2, 3 and 4 met every clock, but
+the committed seed 1 missed link_clk_left on the reset release again (8.49
+ns). The relays did not move the last stage towards the link: the placer
+kept all three synchronizers of link 0 between (77,25) and (102,21), next to
+the request's source, and the last stage at (80,25) was 4.66 ns from the vote
+that drives the link's reset net at (24,69). Each stage of the chain is
+pulled as much towards the stage before as towards the one after, so the
+chain does not stretch. Hold (worst slack 0.311 ns), crossings and the
+bitstream passed on all four seeds, and the netlist smoke test passed on its
+netlist (40 model and 9,457 idle frames, the changed byte of `netlist-bad`
+found alone). Because the committed seed missed, commit 5b25989 restored
+f927fc7's RTL.
+
+## Release: the RTL of run 31
+
+The release RTL is that of commit f927fc7, restored by 5b25989, and its
+layout of record is run 31 without any region constraint. The committed
+seed 1 meets every clock (link_clk_left 123.5 MHz) and so does seed 3
+(138.4 MHz); seeds 2 and 4 miss link_clk_left at 117.6 and 119.8 MHz. Hold,
+crossings and the bitstream pass on all four seeds. The release therefore
+meets the rule of every clock on the committed seed and on one other, all
+four reported. What limits the left link clock now is the link reset's
+release (runs 28 to 32) and, on one seed, the link status read. The walker
+and timer loops of the training and probe control, which limited runs 22 to
+27, are six LUT levels deep now and on no seed's worst path.
 
 ## Placement picture
 
-`runs/placement.png` shows the routed whole design of run 25, seed 1, drawn
+`runs/placement.png` shows the routed whole design of run 31, seed 1, drawn
 by `scripts/placement_png.py` with one pixel block per tile, coloured by the
 unit that owns most of its cells: link units green on the left and right
 banks, finder engines red, lanes blue, frame register and sequencer yellow,
